@@ -130,7 +130,8 @@ every entry that a message can reach before it sends traffic.
      - presence bit
      - Kind 1: bit of the object's presence word that the field sets.
 
-Bits not listed for a kind are ignored.
+The bit ranges of different kinds overlap, because each applies only to
+its own kinds. Bits not listed for a kind are ignored.
 
 .. list-table:: Type header (32 bits)
    :header-rows: 1
@@ -305,7 +306,10 @@ interface. ``chk_data[47:12]`` is the base of a 4 KB aligned, zero-filled
 chunk, and bits 63:48 and 11:0 are ignored. The block holds up to 256
 chunks plus a few in flops, and lowers ``chk_ready`` when they are full.
 The block uses the first CHUNK_SIZE bytes of each chunk. Each chunk is used
-once, in the order received. When no chunk is left, record acceptance stops
+once, in the order received, and consecutive messages share a chunk, so a
+chunk can be reused only after the completion of every message that
+allocated from it, which the chunk supplier tracks from the root pointers
+and lengths. When no chunk is left, record acceptance stops
 until one arrives.
 
 Slow path
@@ -343,7 +347,8 @@ Host writes (AXI4)
 
 Every write is one 64-byte beat at a 64-byte aligned address. AW and W of a
 line are offered in the same cycle and each completes on its own handshake.
-``axi_wstrb`` marks the bytes that the line holds, and is never zero. ``axi_bready`` is 1 except in reset. Writes leave in the
+``axi_wstrb`` marks the bytes that the line holds, and is never zero. ``axi_bready`` is 1 except in the reset of both domains, so B responses
+are taken through a core reset alone. Writes leave in the
 order in which the lines closed. A line closes when all 64 bytes are
 written, when the block needs its register for another line, or at the end
 of its message. Two writes can go to the same line address, and they never
@@ -431,11 +436,12 @@ later, changing only what the next table says.
      - None
      - forwarded with hop 7
 
-A command applies only if all four words arrive with the frame high. A
+A command applies only if all four words arrive with the frame high.
+Packets are separated by at least one word with the frame low. A
 write reaches ``core_clk`` through a four-phase handshake, about 3 ring
 cycles and 4 core cycles, so a packet that follows the previous write to
 this node by fewer than 8 ring cycles can be answered busy. A table write
-takes one cycle of record acceptance, so a record that meets a table write
+takes up to four cycles of record acceptance, so a record that meets a table write
 on the same entry reads either the old or the new entry. To avoid that,
 firmware loads tables with no message in flight.
 
@@ -486,7 +492,7 @@ cycle. The stream is held (``fld_ready`` low) only for the following:
 
 - a message end with runs to build: one cycle per run plus one per element,
   and a few cycles of pipeline;
-- a table write over the ring: one cycle;
+- a table write over the ring: up to four cycles;
 - no chunk left, the write staging store near full (the AXI fabric holds
   ``axi_awready`` or ``axi_wready`` low), or the completion queue full;
 - reset.
@@ -522,7 +528,10 @@ Resets
    * - both together
      - 4 ``ring_clk`` cycles with both low
      - Everything, the AXI write unit included, returns to reset. This
-       must coincide with the reset of the write fabric.
+       must coincide with the reset of the write fabric. The AXI unit sees
+       the ring reset through a synchronizer on ``core_clk``, so both must
+       be low together for at least 4 ``ring_clk`` cycles. A shorter
+       overlap acts as a core reset alone.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``fld_ready``, ``chk_ready`` and ``cpl_valid`` are low from the moment that

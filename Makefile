@@ -1,0 +1,106 @@
+# Farmington-OGM build
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS     ?= 8
+DESIGN_JSON ?= design.json
+BUILD_DIR   ?= build/ogm
+
+include flow/config.mk
+
+json_field   = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d$(1); print(" ".join(v) if isinstance(v,list) else v)')
+TOP          := $(call json_field,["top"])
+DESIGN_FILES := $(call json_field,["files"])
+SDC_FILES    := $(call json_field,["flow"]["sdc"])
+
+REPORT_DIR  := $(BUILD_DIR)/reports
+LOG_DIR     := $(BUILD_DIR)/logs
+STAMP_DIR   := $(BUILD_DIR)/stamps
+OPENROAD    := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+export THREADS BUILD_DIR REPORT_DIR TOP DESIGN_FILES SDC_FILES
+export PLATFORM_DIR TECH_LEF SITE CELL_LEFS SLOW_LIBS FAST_LIBS DFF_LIB PRIMARY_TAG
+export MACROS MACRO_LEFS MACRO_LIBS CLOCK_PERIOD_PS DONT_USE ABC_DRIVER ABC_LOAD_FF KOGGE_STONE
+export CORE_UTIL ASPECT DIE_MARGIN TAP_CELL TAP_DISTANCE MACRO_HALO PIN_LAYERS_H PIN_LAYERS_V
+export PLACE_DENSITY MIN_LAYER MAX_LAYER HOLD_BUFFER SCAN_CHAINS
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: flow synth floorplan scan gp place check early clean FORCE
+
+flow: place
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan:      $(BUILD_DIR)/3_1_scan.odb
+gp:        $(BUILD_DIR)/3_2_gpl.odb
+place:     $(BUILD_DIR)/3_place.odb
+
+# Stage signatures
+# A stage reruns when the content of its inputs or settings changes. The
+# signature file is rewritten only then, so restored build folders with fresh
+# checkout times do not rebuild.
+define signature
+	@mkdir -p $(STAMP_DIR) $(REPORT_DIR) $(LOG_DIR)
+	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+LOAD_SCRIPTS := flow/scripts/load.tcl
+
+$(STAMP_DIR)/synth.sig: FORCE
+	$(call signature,$(DESIGN_JSON) $(DESIGN_FILES) flow/scripts/synth.tcl,\
+	  $(TOP) $(SLOW_LIBS) $(DFF_LIB) $(MACRO_LIBS) $(DONT_USE) $(CLOCK_PERIOD_PS) $(ABC_DRIVER) $(ABC_LOAD_FF) $(KOGGE_STONE))
+
+$(STAMP_DIR)/floorplan.sig: $(BUILD_DIR)/1_synth.v FORCE
+	$(call signature,$< $(LOAD_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/pdn.tcl $(SDC_FILES),\
+	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CORE_UTIL) $(ASPECT) $(DIE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO) $(PIN_LAYERS_H) $(PIN_LAYERS_V))
+
+$(STAMP_DIR)/scan.sig: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call signature,$< $(LOAD_SCRIPTS) flow/scripts/scan.tcl,)
+
+$(STAMP_DIR)/gpl.sig: $(BUILD_DIR)/3_1_scan.odb FORCE
+	$(call signature,$< $(LOAD_SCRIPTS) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(SDC_FILES),\
+	  $(PLACE_DENSITY) $(MIN_LAYER) $(MAX_LAYER) $(SCAN_CHAINS))
+
+$(STAMP_DIR)/place.sig: $(BUILD_DIR)/3_2_gpl.odb FORCE
+	$(call signature,$< $(LOAD_SCRIPTS) flow/scripts/place.tcl $(SDC_FILES),$(HOLD_BUFFER))
+
+# Stages
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sig
+	yosys -c flow/scripts/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep "Chip area for top module" $(REPORT_DIR)/synth_stat.txt | tail -1
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sig
+	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_1_scan.odb: $(STAMP_DIR)/scan.sig
+	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(LOG_DIR)/3_1_scan.log
+
+# A constraint that matches nothing is only a warning in OpenSTA, so the log
+# is searched for one before the checkpoint counts.
+$(BUILD_DIR)/3_2_gpl.odb: $(STAMP_DIR)/gpl.sig
+	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_2_gpl.log
+	@if grep -E "WARNING STA-[0-9]+\].*(not found|matched no)" $(LOG_DIR)/3_2_gpl.log; then \
+	  rm -f $@; echo "constraints name objects that do not exist"; exit 1; fi
+
+$(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sig
+	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+
+# Checks
+CHECK_ODB ?= $(BUILD_DIR)/3_place.odb
+
+# The check reads what is built and builds nothing, so an expectation given on
+# the command line is tested against the same databases.
+check:
+	@test -f $(CHECK_ODB) || { echo "$(CHECK_ODB) is not built"; exit 1; }
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) flow/scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/ogm.toml -j $(THREADS) --early $< --out $(BUILD_DIR)/signoff_early 2>&1 | tee $(LOG_DIR)/signoff_early.log
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

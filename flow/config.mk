@@ -1,0 +1,58 @@
+# Farmington-OGM flow settings
+
+# Kit
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SITE          := asap7sc7p5t
+
+# Threshold flavours, primary first
+# The primary flavour gives the flops, ties, taps and hold buffers.
+VT_ORDER      := LVT RVT SLVT
+VT_TAGS       := L R SL
+PRIMARY_TAG   := L
+CELL_LEFS     := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# Liberty by corner
+lib_set        = $(foreach vt,$(VT_ORDER),\
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS     := $(strip $(call lib_set,SS))
+FAST_LIBS     := $(strip $(call lib_set,FF))
+DFF_LIB       := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# SRAM macros
+# Only a typical view exists for these, so the same file serves every corner.
+MACROS        := fakeram7_256x32 fakeram7_256x34 fakeram_256x64 fakeram7_64x256
+MACRO_LEFS    := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS    := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+
+# Synthesis
+# DFFHQx4 and the negative-edge flops have no scan twin, so they stay out.
+CLOCK_PERIOD_PS := 1250
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+ABC_DRIVER    := BUFx2_ASAP7_75t_L
+ABC_LOAD_FF   := 3.9
+KOGGE_STONE   := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Floorplan
+CORE_UTIL     := 0.47
+ASPECT        := 1.5
+DIE_MARGIN    := 2.16
+TAP_CELL      := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE  := 25
+MACRO_HALO    := 2.16
+PIN_LAYERS_H  := M4 M6
+PIN_LAYERS_V  := M5 M7
+
+# Placement
+PLACE_DENSITY := 0.62
+MIN_LAYER     := M2
+MAX_LAYER     := M7
+HOLD_BUFFER   := BUFx2_ASAP7_75t_L
+
+# Scan
+SCAN_CHAINS   := 16

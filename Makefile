@@ -27,7 +27,7 @@ export CORE_UTIL ASPECT DIE_MARGIN TAP_CELL TAP_DISTANCE MACRO_HALO PIN_LAYERS_H
 export PLACE_DENSITY MIN_LAYER MAX_LAYER HOLD_BUFFER SCAN_CHAINS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: flow synth floorplan scan gp place check early clean FORCE
+.PHONY: flow synth floorplan scan gp place check early ci model clean FORCE
 
 flow: place
 
@@ -99,6 +99,17 @@ check:
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/ogm.toml -j $(THREADS) --early $< --out $(BUILD_DIR)/signoff_early 2>&1 | tee $(LOG_DIR)/signoff_early.log
+
+# Continuous integration
+# The function groups need only the sources, so they run first and fail fast.
+ci:
+	@mkdir -p $(LOG_DIR)
+	signoff run signoff/ogm.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function 2>&1 | tee $(LOG_DIR)/signoff_function.log
+	$(MAKE) place early check
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
 
 clean:
 	rm -rf $(BUILD_DIR)

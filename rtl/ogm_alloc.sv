@@ -130,8 +130,8 @@ module ogm_alloc #(
   logic [47:0] root_q;
   logic [31:0] length_q;
   logic [4:0]  status_q;
-  logic [31:0] length_base;
-  logic [31:0] length_grown;
+  logic [12:3] length_addend_q;
+  logic [31:0] length_total;
   logic [4:0]  status_base;
   logic        flush_next;
 
@@ -199,6 +199,7 @@ module ogm_alloc #(
   logic [2:0]  ready_count;
   logic [2:0]  ready_count_next;
   logic [8:0]  held_q;
+  logic        chunk_pop_q;
 
   // Lane request inputs
   logic        data_valid_next;
@@ -397,8 +398,12 @@ module ogm_alloc #(
     end
   end
 
+  // Check the build request straight from its element count
+  // An array of at most 511 words is never above 4,096 bytes, so only the
+  // chunk size can refuse it. The compare skips the request select to keep
+  // the walker start short.
   assign bld_alloc_addr  = alloc_addr[47:4];
-  assign bld_alloc_large = too_large;
+  assign bld_alloc_large = ({1'b0, bld_count, 3'b000} > chunk_size);
 
   // Hand the stack its updates
   assign stk_push         = execute && opening && (s3_level < 5'(STACK_DEPTH));
@@ -424,12 +429,21 @@ module ogm_alloc #(
   end
 
   // Keep the message state
-  assign length_base = fresh_q ? 32'd0 : length_q;
   assign status_base = fresh_q ? 5'd0 : status_q;
   assign flush_next  = (take && s3_eom && !bld_start) || bld_flush;
 
-  // Add the rounded size beside the fit compare, and select after it
-  assign length_grown = length_base + {19'd0, rounded_units, 3'b000};
+  // Add each allocation to the length one cycle after its commit
+  // The rounded size waits in a register, so the 32-bit add never follows
+  // the commit decision. The completion adds the size still waiting.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_addend_q <= '0;
+    end else begin
+      length_addend_q <= alloc_commit ? rounded_units : 10'd0;
+    end
+  end
+
+  assign length_total = length_q + {19'd0, length_addend_q, 3'b000};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -451,9 +465,14 @@ module ogm_alloc #(
         fresh_q <= 1'b0;
       end
 
+      if (take && fresh_q) begin
+        length_q <= '0;
+      end else begin
+        length_q <= length_total;
+      end
+
       if (take) begin
         status_q <= status_base | (execute ? reject_status : 5'd0);
-        length_q <= alloc_commit ? length_grown : length_base;
         if (commit && opening && level_zero) begin
           root_q <= {alloc_addr, 3'b000};
         end else if (fresh_q) begin
@@ -463,16 +482,13 @@ module ogm_alloc #(
         if (too_large) begin
           status_q <= status_q | 5'b00101;
         end
-        if (alloc_commit) begin
-          length_q <= length_grown;
-        end
       end
     end
   end
 
   assign msg_push   = flush;
   assign msg_root   = root_q;
-  assign msg_length = length_q;
+  assign msg_length = length_total;
   assign msg_status = {11'd0, status_q};
 
   // Place the scalar in its 16-byte unit
@@ -703,15 +719,19 @@ module ogm_alloc #(
   assign chunk_ready = (ready_count != 3'd0);
 
   // Count the chunks held
+  // A pop is counted one cycle late to keep the counter off the fit compare,
+  // and the output takes off a pop still waiting.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_q <= '0;
+      chunk_pop_q <= 1'b0;
+      held_q      <= '0;
     end else begin
-      held_q <= held_q + {8'd0, chk_accept} - {8'd0, chunk_pop};
+      chunk_pop_q <= chunk_pop;
+      held_q      <= held_q + {8'd0, chk_accept} - {8'd0, chunk_pop_q};
     end
   end
 
-  assign stat_chunks = held_q;
+  assign stat_chunks = held_q - {8'd0, chunk_pop_q};
 
   // Check the allocator invariants
   pop_without_chunk: assert property (@(posedge clk) disable iff (!rst_n)

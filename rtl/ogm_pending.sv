@@ -108,11 +108,34 @@ module ogm_pending (
   logic        fetch_pending;
   logic        fetch_issue;
   logic        lane_go;
-  logic        alloc_ready;
-  logic        run_free;
+  logic        allocated;
+  logic        walker_free;
+  logic        take_direct;
+  logic        walk_start;
   logic        run_take;
   logic        run_load;
   logic        nothing_left;
+
+  // Table entry waiting for its allocation
+  logic        entry_valid;
+  logic        entry_take;
+  logic [47:3] entry_slot;
+  logic [7:0]  entry_first;
+  logic [8:0]  entry_elements;
+  logic        entry_pair;
+
+  // Next run to allocate, the paired single-element run first
+  logic [47:3] source_slot;
+  logic [7:0]  source_first;
+  logic [8:0]  source_elements;
+  logic        source_pair;
+
+  // Run loaded into the walker
+  logic [47:3] start_slot;
+  logic [7:0]  start_first;
+  logic [8:0]  start_elements;
+  logic [47:4] start_array;
+  logic        start_pair;
 
   // Allocated run waiting for the walker
   logic        run_valid;
@@ -274,28 +297,70 @@ module ogm_pending (
   assign element_write = element_ready && lane_go;
   assign last_element  = (walk_left == 9'd1);
   assign slot_write    = walk_valid && walk_slot_phase && lane_go;
-  assign run_free      = !run_valid || run_take;
-  assign run_take      = run_valid && (!walk_valid || slot_write);
-  assign alloc_ready   = run_free && chunk_ready && !stop;
-  assign nothing_left  = !run_valid && !single_valid && !fetch_pending && !pair_wait &&
-                         (stop || (fetch_index == entry_count));
+  assign walker_free   = !walk_valid || slot_write;
+  assign nothing_left  = !run_valid && !single_valid && !pair_wait &&
+                         (stop || (!fetch_pending && !entry_valid && (fetch_index == entry_count)));
 
-  // Fetch a table entry only when its allocation can follow at once
+  // Fetch the next table entry into the entry register
+  // The entry is registered before it sizes an allocation, so the table read
+  // stays out of the commit cone. The fetch overlaps the allocation of the
+  // entry ahead of it.
   assign fetch_issue = building && !stop && !pair_wait && !single_valid && !fetch_pending &&
-                       (fetch_index != entry_count) && run_free && chunk_ready;
+                       (!entry_valid || entry_take) && (fetch_index != entry_count);
 
   // Allocate the next array, the paired single-element run first
-  assign bld_alloc = building && (single_valid || fetch_pending) && alloc_ready;
-  assign bld_count = single_valid ? 9'd1 : table_rdata[8:0];
-  assign run_load  = bld_alloc && !bld_alloc_large;
+  // The decision uses registered state only, so the combiner and completion
+  // holds never reach the allocator. A run register that empties in this
+  // cycle is refilled in the next one.
+  assign bld_alloc  = building && !stop && !run_valid && chunk_ready &&
+                      (single_valid || (entry_valid && !pair_wait));
+  assign bld_count  = source_elements;
+  assign entry_take = bld_alloc && !single_valid;
+  assign allocated  = bld_alloc && !bld_alloc_large;
+
+  always_comb begin
+    if (single_valid) begin
+      source_slot     = single_slot;
+      source_first    = single_index;
+      source_elements = 9'd1;
+      source_pair     = 1'b0;
+    end else begin
+      source_slot     = entry_slot;
+      source_first    = entry_first;
+      source_elements = entry_elements;
+      source_pair     = entry_pair;
+    end
+  end
+
+  // Hand the allocated run straight to an idle walker, else park it
+  assign take_direct = allocated && walker_free;
+  assign run_load    = allocated && !walker_free;
+  assign run_take    = run_valid && walker_free;
+  assign walk_start  = take_direct || run_take;
+
+  always_comb begin
+    if (take_direct) begin
+      start_slot     = source_slot;
+      start_first    = source_first;
+      start_elements = source_elements;
+      start_array    = bld_alloc_addr;
+      start_pair     = source_pair;
+    end else begin
+      start_slot     = run_slot;
+      start_first    = run_first;
+      start_elements = run_elements;
+      start_array    = run_array;
+      start_pair     = run_pair;
+    end
+  end
 
   // Walk the element list, one element a cycle
   always_comb begin
     walk_read       = 1'b0;
     walk_read_index = walk_index;
-    if (run_take) begin
+    if (walk_start) begin
       walk_read       = 1'b1;
-      walk_read_index = run_first;
+      walk_read_index = start_first;
     end else if (element_write && !last_element) begin
       walk_read       = 1'b1;
       walk_read_index = gather1_rdata[7:0];
@@ -326,6 +391,7 @@ module ogm_pending (
       pair_wait     <= 1'b0;
       fetch_index   <= '0;
       fetch_pending <= 1'b0;
+      entry_valid   <= 1'b0;
       run_valid     <= 1'b0;
       single_valid  <= 1'b0;
       walk_valid    <= 1'b0;
@@ -346,13 +412,22 @@ module ogm_pending (
         stop <= 1'b1;
       end
 
-      if (bld_alloc && !single_valid) begin
+      if (fetch_issue) begin
         fetch_index <= fetch_index + 9'd1;
+      end
+
+      // Drop an entry left behind by a stopped build at the next start
+      if (bld_start) begin
+        entry_valid <= 1'b0;
+      end else if (fetch_pending) begin
+        entry_valid <= 1'b1;
+      end else if (entry_take) begin
+        entry_valid <= 1'b0;
       end
 
       if (bld_start) begin
         pair_wait <= 1'b0;
-      end else if (run_load && !single_valid && table_rdata[62]) begin
+      end else if (allocated && source_pair) begin
         pair_wait <= 1'b1;
       end else if (element_write && last_element && walk_pair) begin
         pair_wait <= 1'b0;
@@ -372,7 +447,7 @@ module ogm_pending (
         run_valid <= 1'b0;
       end
 
-      if (run_take) begin
+      if (walk_start) begin
         walk_valid <= 1'b1;
       end else if (slot_write) begin
         walk_valid <= 1'b0;
@@ -380,21 +455,24 @@ module ogm_pending (
     end
   end
 
-  // Load the allocated run
+  // Register the fetched table entry
+  always_ff @(posedge clk) begin
+    if (fetch_pending) begin
+      entry_slot     <= table_rdata[61:17];
+      entry_first    <= table_rdata[16:9];
+      entry_elements <= table_rdata[8:0];
+      entry_pair     <= table_rdata[62];
+    end
+  end
+
+  // Park the allocated run
   always_ff @(posedge clk) begin
     if (run_load) begin
-      run_array <= bld_alloc_addr;
-      if (single_valid) begin
-        run_slot     <= single_slot;
-        run_first    <= single_index;
-        run_elements <= 9'd1;
-        run_pair     <= 1'b0;
-      end else begin
-        run_slot     <= table_rdata[61:17];
-        run_first    <= table_rdata[16:9];
-        run_elements <= table_rdata[8:0];
-        run_pair     <= table_rdata[62];
-      end
+      run_array    <= bld_alloc_addr;
+      run_slot     <= source_slot;
+      run_first    <= source_first;
+      run_elements <= source_elements;
+      run_pair     <= source_pair;
     end
   end
 
@@ -408,15 +486,15 @@ module ogm_pending (
 
   // Step the walker
   always_ff @(posedge clk) begin
-    if (run_take) begin
+    if (walk_start) begin
       walk_slot_phase <= 1'b0;
-      walk_slot       <= run_slot;
-      walk_elements   <= run_elements;
-      walk_array      <= run_array;
-      walk_left       <= run_elements;
-      walk_offset     <= {run_array[11:4], 1'b0};
-      walk_index      <= run_first;
-      walk_pair       <= run_pair;
+      walk_slot       <= start_slot;
+      walk_elements   <= start_elements;
+      walk_array      <= start_array;
+      walk_left       <= start_elements;
+      walk_offset     <= {start_array[11:4], 1'b0};
+      walk_index      <= start_first;
+      walk_pair       <= start_pair;
     end else if (element_write) begin
       walk_left   <= walk_left - 9'd1;
       walk_offset <= walk_offset + 9'd1;
@@ -434,8 +512,8 @@ module ogm_pending (
     !(value_write_q && walk_read));
   link_port_clash: assert property (@(posedge clk) disable iff (!rst_n)
     !(link_write && walk_read));
-  fetch_lost: assert property (@(posedge clk) disable iff (!rst_n)
-    !fetch_pending || alloc_ready);
+  entry_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+    !(fetch_pending && entry_valid));
   build_while_advancing: assert property (@(posedge clk) disable iff (!rst_n)
     !(building && advance));
 

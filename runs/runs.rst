@@ -29,6 +29,16 @@ without the macros.
      - not run
      - 87,449
      - 22,876 (52% of the core with macros)
+   * - r2
+     - ee66caa
+     - placement
+     - -150.3
+     - -1.6
+     - not run
+     - not run
+     - not run
+     - 81,154
+     - 22,416 (52.4% of the core with macros)
 
 Each run that decided something has a record beside this table, named after
 the run.

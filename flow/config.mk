@@ -7,7 +7,7 @@ TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SITE          := asap7sc7p5t
 
 # Threshold flavours, primary first
-# The primary flavour gives the flops, ties, taps and hold buffers.
+# The primary flavour gives the flops, ties, taps and port buffers.
 VT_ORDER      := LVT RVT SLVT
 VT_TAGS       := L R SL
 PRIMARY_TAG   := L
@@ -21,7 +21,6 @@ lib_set        = $(foreach vt,$(VT_ORDER),\
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS     := $(strip $(call lib_set,SS))
-FAST_LIBS     := $(strip $(call lib_set,FF))
 DFF_LIB       := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # SRAM macros
@@ -52,7 +51,6 @@ PIN_LAYERS_V  := M5 M7
 PLACE_DENSITY := 0.62
 MIN_LAYER     := M2
 MAX_LAYER     := M7
-HOLD_BUFFER   := BUFx2_ASAP7_75t_L
 
 # Scan
 SCAN_CHAINS   := 16

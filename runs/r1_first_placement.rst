@@ -85,7 +85,7 @@ The stage-3 units are being restructured so that ``advance`` and the holds
 act only as the final enable, the build state machine registers the holds
 before they steer the allocator, and the length and chunk counters move a
 cycle later. The AXI ready inputs are to go into flops before the counter.
-The next run judges the result against the issue bar of WNS no worse than
+The next run judges the result against the placement bar of WNS no worse than
 -62.5 ps at placement.
 
 Not checked in this run: hold, the clock tree, routing, and the 5% derates,

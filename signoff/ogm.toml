@@ -18,8 +18,8 @@ name = "shift"
 sdc = ["flow/sdc/ogm.sdc"]
 
 # SRAMs
-# fakeram7_64x256 ships only an empty stub, and the other models are the
-# project's own for the same reason of matching the LEF pins.
+# fakeram7_64x256 ships only an empty stub, so every macro takes the project's
+# own model.
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
@@ -81,10 +81,63 @@ reason = "SDFH flops are swapped in after the floorplan and stitched into 16 cha
 
 # Power
 # The chip's M8 rails land on the block's M7 straps. With the chip grid not yet
-# fixed, a feed point is taken every 21.6 um along each M7 strap
-# (build/ogm/reports/power_sources.toml, written by the floorplan).
+# fixed, a feed point is taken every 43.2 um along each M7 strap. The floorplan
+# writes these points to build/ogm/reports/power_sources.toml, and they must be
+# copied here again whenever the core size changes.
 [power]
 mode = "func"
+sources.VDD = [
+  ["M7", 253.584, 23.751], ["M7", 253.584, 66.951], ["M7", 253.584, 110.151], ["M7", 253.584, 153.351],
+  ["M7", 242.784, 23.751], ["M7", 242.784, 66.951], ["M7", 242.784, 110.151], ["M7", 242.784, 153.351],
+  ["M7", 231.984, 23.751], ["M7", 231.984, 66.951], ["M7", 231.984, 110.151], ["M7", 231.984, 153.351],
+  ["M7", 221.184, 23.751], ["M7", 221.184, 66.951], ["M7", 221.184, 110.151], ["M7", 221.184, 153.351],
+  ["M7", 210.384, 23.751], ["M7", 210.384, 66.951], ["M7", 210.384, 110.151], ["M7", 210.384, 153.351],
+  ["M7", 199.584, 23.751], ["M7", 199.584, 66.951], ["M7", 199.584, 110.151], ["M7", 199.584, 153.351],
+  ["M7", 188.784, 23.751], ["M7", 188.784, 66.951], ["M7", 188.784, 110.151], ["M7", 188.784, 153.351],
+  ["M7", 177.984, 23.751], ["M7", 177.984, 66.951], ["M7", 177.984, 110.151], ["M7", 177.984, 153.351],
+  ["M7", 167.184, 23.751], ["M7", 167.184, 66.951], ["M7", 167.184, 110.151], ["M7", 167.184, 153.351],
+  ["M7", 156.384, 23.751], ["M7", 156.384, 66.951], ["M7", 156.384, 110.151], ["M7", 156.384, 153.351],
+  ["M7", 145.584, 23.751], ["M7", 145.584, 66.951], ["M7", 145.584, 110.151], ["M7", 145.584, 153.351],
+  ["M7", 134.784, 23.751], ["M7", 134.784, 66.951], ["M7", 134.784, 110.151], ["M7", 134.784, 153.351],
+  ["M7", 123.984, 23.751], ["M7", 123.984, 66.951], ["M7", 123.984, 110.151], ["M7", 123.984, 153.351],
+  ["M7", 113.184, 23.751], ["M7", 113.184, 66.951], ["M7", 113.184, 110.151], ["M7", 113.184, 153.351],
+  ["M7", 102.384, 23.751], ["M7", 102.384, 66.951], ["M7", 102.384, 110.151], ["M7", 102.384, 153.351],
+  ["M7", 91.584, 23.751], ["M7", 91.584, 66.951], ["M7", 91.584, 110.151], ["M7", 91.584, 153.351],
+  ["M7", 80.784, 23.751], ["M7", 80.784, 66.951], ["M7", 80.784, 110.151], ["M7", 80.784, 153.351],
+  ["M7", 69.984, 23.751], ["M7", 69.984, 66.951], ["M7", 69.984, 110.151], ["M7", 69.984, 153.351],
+  ["M7", 59.184, 23.751], ["M7", 59.184, 66.951], ["M7", 59.184, 110.151], ["M7", 59.184, 153.351],
+  ["M7", 48.384, 23.751], ["M7", 48.384, 66.951], ["M7", 48.384, 110.151], ["M7", 48.384, 153.351],
+  ["M7", 37.584, 23.751], ["M7", 37.584, 66.951], ["M7", 37.584, 110.151], ["M7", 37.584, 153.351],
+  ["M7", 26.784, 23.751], ["M7", 26.784, 66.951], ["M7", 26.784, 110.151], ["M7", 26.784, 153.351],
+  ["M7", 15.984, 23.751], ["M7", 15.984, 66.951], ["M7", 15.984, 110.151], ["M7", 15.984, 153.351],
+  ["M7", 5.184, 23.751], ["M7", 5.184, 66.951], ["M7", 5.184, 110.151], ["M7", 5.184, 153.351],
+]
+sources.VSS = [
+  ["M7", 252.560, 23.751], ["M7", 252.560, 66.951], ["M7", 252.560, 110.151], ["M7", 252.560, 153.351],
+  ["M7", 241.760, 23.751], ["M7", 241.760, 66.951], ["M7", 241.760, 110.151], ["M7", 241.760, 153.351],
+  ["M7", 230.960, 23.751], ["M7", 230.960, 66.951], ["M7", 230.960, 110.151], ["M7", 230.960, 153.351],
+  ["M7", 220.160, 23.751], ["M7", 220.160, 66.951], ["M7", 220.160, 110.151], ["M7", 220.160, 153.351],
+  ["M7", 209.360, 23.751], ["M7", 209.360, 66.951], ["M7", 209.360, 110.151], ["M7", 209.360, 153.351],
+  ["M7", 198.560, 23.751], ["M7", 198.560, 66.951], ["M7", 198.560, 110.151], ["M7", 198.560, 153.351],
+  ["M7", 187.760, 23.751], ["M7", 187.760, 66.951], ["M7", 187.760, 110.151], ["M7", 187.760, 153.351],
+  ["M7", 176.960, 23.751], ["M7", 176.960, 66.951], ["M7", 176.960, 110.151], ["M7", 176.960, 153.351],
+  ["M7", 166.160, 23.751], ["M7", 166.160, 66.951], ["M7", 166.160, 110.151], ["M7", 166.160, 153.351],
+  ["M7", 155.360, 23.751], ["M7", 155.360, 66.951], ["M7", 155.360, 110.151], ["M7", 155.360, 153.351],
+  ["M7", 144.560, 23.751], ["M7", 144.560, 66.951], ["M7", 144.560, 110.151], ["M7", 144.560, 153.351],
+  ["M7", 133.760, 23.751], ["M7", 133.760, 66.951], ["M7", 133.760, 110.151], ["M7", 133.760, 153.351],
+  ["M7", 122.960, 23.751], ["M7", 122.960, 66.951], ["M7", 122.960, 110.151], ["M7", 122.960, 153.351],
+  ["M7", 112.160, 23.751], ["M7", 112.160, 66.951], ["M7", 112.160, 110.151], ["M7", 112.160, 153.351],
+  ["M7", 101.360, 23.751], ["M7", 101.360, 66.951], ["M7", 101.360, 110.151], ["M7", 101.360, 153.351],
+  ["M7", 90.560, 23.751], ["M7", 90.560, 66.951], ["M7", 90.560, 110.151], ["M7", 90.560, 153.351],
+  ["M7", 79.760, 23.751], ["M7", 79.760, 66.951], ["M7", 79.760, 110.151], ["M7", 79.760, 153.351],
+  ["M7", 68.960, 23.751], ["M7", 68.960, 66.951], ["M7", 68.960, 110.151], ["M7", 68.960, 153.351],
+  ["M7", 58.160, 23.751], ["M7", 58.160, 66.951], ["M7", 58.160, 110.151], ["M7", 58.160, 153.351],
+  ["M7", 47.360, 23.751], ["M7", 47.360, 66.951], ["M7", 47.360, 110.151], ["M7", 47.360, 153.351],
+  ["M7", 36.560, 23.751], ["M7", 36.560, 66.951], ["M7", 36.560, 110.151], ["M7", 36.560, 153.351],
+  ["M7", 25.760, 23.751], ["M7", 25.760, 66.951], ["M7", 25.760, 110.151], ["M7", 25.760, 153.351],
+  ["M7", 14.960, 23.751], ["M7", 14.960, 66.951], ["M7", 14.960, 110.151], ["M7", 14.960, 153.351],
+  ["M7", 4.160, 23.751], ["M7", 4.160, 66.951], ["M7", 4.160, 110.151], ["M7", 4.160, 153.351],
+]
 
 # Ports beyond the specification's table
 # Every input is driven by a BUFx2_ASAP7_75t_R and every output drives 4 fF. In

@@ -112,7 +112,7 @@ place_sram u_pending/u_gather0/u_macro $pend_west_x $pend_low_y MY
 place_sram u_pending/u_gather1/u_macro $pend_east_x $pend_low_y R0
 
 # Place the staging banks
-# Pins face west to the open-line registers; the AXI port registers take the
+# Pins face west to the open-line registers. The AXI port registers take the
 # strip between the banks and the east edge.
 set stage_x [expr {$east_start + 12.0}]
 set stage_low_y [snap [expr {$mid_y - 46.8 - $gap / 2}] 0.048]
@@ -235,9 +235,8 @@ foreach a $macros {
 
 # Place a pass-through rank as a strip
 # Bits run west to east in pin order, one column of rows per group of bits.
-# Each flop is sized for its SDFH twin and shifted east past taps and row
-# ends. Flop names
-# carry the bus bit in escaped brackets.
+# Each flop is sized for its SDFH twin and shifted east past taps and row ends.
+# Flop names carry the bus bit in escaped brackets.
 proc place_strip {hierarchy x_from x_to y_from rows downward} {
   set flops {}
   foreach inst [$::block getInsts] {

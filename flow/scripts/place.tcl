@@ -49,19 +49,25 @@ sta::redirect_file_end
 report_worst_slack -max -digits 1 > $report_dir/place_timing.txt
 report_tns -digits 1 >> $report_dir/place_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/place_timing.txt
-report_design_area >> $report_dir/place_timing.txt
 
-# Count the threshold flavours
+# Count the threshold flavours and the area
+# SLVT is held to at most 35% of the instances.
 set flavours {L 0 R 0 SL 0}
 set cells 0
+set used_area 0.0
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set used_area [expr {$used_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
   incr cells
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
     dict incr flavours $flavour
   }
 }
+set core [$block getCoreArea]
+set utilization [expr {100.0 * $used_area * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
+set slvt_share [expr {100.0 * [dict get $flavours SL] / $cells}]
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set summary [open $report_dir/place_summary.txt w]
@@ -69,6 +75,8 @@ puts $summary "cells            $cells"
 dict for {flavour count} $flavours {
   puts $summary [format "%-16s %d (%.1f%%)" ${flavour}VT $count [expr {100.0 * $count / $cells}]]
 }
+puts $summary [format "slvt_target      %s" [expr {$slvt_share <= 35.0 ? "met" : "missed"}]]
+puts $summary [format "utilization_pct  %.1f" $utilization]
 puts $summary [format "setup_wns_ps     %.1f" $wns]
 puts $summary [format "setup_tns_ps     %.1f" $tns]
 close $summary

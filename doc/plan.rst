@@ -221,6 +221,13 @@ no hold buffer. In the trial tree this cut the hops between leaves from
 never at the cost of setup.
 
 Signal routing uses M2 to M7 and clock routing M4 to M7. Global placement
-aims at a local density of 0.50, and the global router keeps 18% of each
-layer in reserve, so that the detailed router has spare tracks on M2 and M3
-in the combiner.
+aims at a local density of 0.50. The global router keeps 45% of M2, 35% of
+M3, 20% of M4 and 10% of M5 to M7 in reserve. M2 and M3 carry the cells' pin
+access and most short connections, and at a flat 10% reserve they were about
+half used while M7 carried 2% of its capacity; the larger reserve low down
+moves longer connections to M4 to M7 and leaves the detailed router spare
+tracks on M2 and M3 in the combiner.
+
+Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
+stitch, so that it stays at 0 in functional operation as the interface
+specification states, and the chains do not toggle the output ports.

@@ -53,8 +53,10 @@ Scan flush
 ----------
 
 ``scripts/scan_flush.py`` first traces every chain in the netlist. It walks
-back from ``scan_out[i]`` through buffers, inverters and the SI pin of each
-SDFH flop until it reaches a port, which must be ``scan_in[i]``. It fails
+back from ``scan_out[i]`` through buffers, the AND gate that holds
+``scan_out[i]`` at 0 while ``scan_en`` is 0 (one input of which must come
+from ``scan_en`` through buffers), inverters and the SI pin of each SDFH flop
+until it reaches a port, which must be ``scan_in[i]``. It fails
 when a chain ends elsewhere, meets any other cell, or mixes clocks (each
 flop clock is traced through buffers and clock gates to ``core_clk`` or
 ``ring_clk``), when a scan flop is on no chain or on two, and when the chains

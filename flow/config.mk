@@ -75,8 +75,11 @@ ECO_HOLD_MARGIN_PS := 4
 
 # Routing
 CLOCK_MIN_LAYER := M4
-# Detailed routing at a 10% reserve left 67,426 violations after its first
-# pass (run r4). At 18% the r4 tree still routes globally without overflow
-# (run r5), while 25% had not removed its overflow after 20 iterations.
-LAYER_ADJUST  := 0.18
+# Detailed routing at a 10% reserve on every layer left 67,426 violations
+# after its first pass, most of them on M2 and M3 (run r4), while M5 to M7
+# carried under a quarter of their capacity. Reserving more of M2 and M3 moves
+# wires up: on the density 0.50 tree, M2 demand fell by about 30% and M7's
+# rose fourfold, with no overflow after 11 extra iterations and 4.8% more
+# wire (run r6). Pairs of layer and fraction held back.
+LAYER_ADJUST  := M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 FILL_CELLS    := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))

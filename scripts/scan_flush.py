@@ -46,7 +46,7 @@ class Tracer:
         return bits[0]
 
     def chain(self, index):
-        """Walk back from scan_out through buffers, inverters and scan flops to scan_in."""
+        """Walk back from scan_out through buffers, its gate, inverters and scan flops to scan_in."""
         net = f"scan_out[{index}]"
         flops = []
         inverters = 0
@@ -78,10 +78,34 @@ class Tracer:
             elif cell.startswith("INV"):
                 inverters += 1
                 net = self.pin_net(kind, "A")
+            elif cell == "AND2" and not flops:
+                # The gate at scan_out: one input from scan_en, the other the chain
+                inputs = [self.pin_net(kind, name) for name in ("A", "B")]
+                chain_side = [bit for bit in inputs if not self.from_port(bit, "scan_en")]
+                if len(chain_side) != 1:
+                    raise NetlistError(f"chain {index}: gate {kind} does not have exactly one input from scan_en")
+                net = chain_side[0]
             else:
                 raise NetlistError(f"chain {index}: net {net} is driven by {master} {kind} pin {pin}")
         flops.reverse()
         return flops, inverters
+
+    def from_port(self, net, port):
+        """Whether a net comes from an input port through buffers."""
+        for _ in range(64):
+            source = self.driver.get(net)
+            if source is None:
+                return False
+            kind, pin = source
+            if kind == "port":
+                return pin == port
+            if kind == "assign":
+                net = pin
+                continue
+            if not family(self.netlist.instances[kind][0]).startswith(("BUF", "HB")):
+                return False
+            net = self.pin_net(kind, "A")
+        return False
 
     def clock_root(self, instance):
         net = self.pin_net(instance, "CLK")

@@ -19,3 +19,10 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 write_db $::env(BUILD_DIR)/5_2_route.odb
+
+# Time on extracted parasitics
+# Extraction drops the router's patches, so it comes after the database is
+# written, and the ECO stage reads this SPEF instead of extracting again.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/5_2_route.spef
+report_stage route

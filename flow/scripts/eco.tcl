@@ -8,8 +8,11 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLO
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
-# Time on extracted parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Time on the parasitics extracted after detailed routing
+# Extracting here would drop the router's patches from the database.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+}
 report_stage eco_before
 
 # Record every cell and lock it

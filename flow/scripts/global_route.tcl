@@ -5,7 +5,9 @@ load_checkpoint $::env(BUILD_DIR)/4_cts.odb
 load_propagated_constraints
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(LAYER_ADJUST)
+foreach {layer fraction} $::env(LAYER_ADJUST) {
+  set_global_routing_layer_adjustment $layer $fraction
+}
 set report_dir $::env(REPORT_DIR)
 
 # Route

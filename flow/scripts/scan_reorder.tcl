@@ -42,7 +42,29 @@ proc trace_chain {index} {
   return [list $head $flops]
 }
 
+# Whether a net comes from the scan_en port through buffers
+# repair_design strings up to about 20 buffers on the scan_en net.
+proc from_scan_en {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "scan_en"}]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Pin on the last flop's output net that leads to scan_out
+# The path runs through port buffers and the scan_out gate.
 proc chain_tail {index last} {
   set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
   set sink [$::block findBTerm "scan_out\[$index\]"]
@@ -58,11 +80,30 @@ proc chain_tail {index last} {
     if {$inst eq $last} {
       return $sink
     }
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set sink [$inst findITerm A]
+    set master [[$inst getMaster] getName]
+    if {[string match AND2* $master]} {
+      # The scan_out gate: the chain is the input that scan_en does not drive
+      set sink NULL
+      foreach pin {A B} {
+        set candidate [$inst findITerm $pin]
+        if {![from_scan_en [$candidate getNet]]} {
+          if {$sink ne "NULL"} {
+            error "scan_out\[$index\] gate [$inst getName] has no input from scan_en"
+          }
+          set sink $candidate
+        }
+      }
+      if {$sink eq "NULL"} {
+        error "scan_out\[$index\] gate [$inst getName] has both inputs from scan_en"
+      }
+    } elseif {[string match BUF* $master]} {
+      set sink [$inst findITerm A]
+    } else {
+      break
+    }
     set net [$sink getNet]
   }
-  error "chain $index does not end on scan_out\[$index\] through buffers"
+  error "chain $index does not end on scan_out\[$index\] through buffers and its gate"
 }
 
 # Remove buffers left without loads

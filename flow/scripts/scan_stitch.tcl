@@ -136,6 +136,17 @@ set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
 set chains [cut_chains [serpentine [dict get $domains core_clk]] $core_chains]
 lappend chains [serpentine [dict get $domains ring_clk]]
 
+# Gate at each scan_out
+set scan_out_and [[ord::get_db] findMaster AND2x2_ASAP7_75t_$::env(PRIMARY_TAG)]
+if {$scan_out_and eq "NULL"} {
+  error "no AND2x2 master for the scan_out gates"
+}
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
+  error "port scan_en is missing or open"
+}
+set scan_en_net [$scan_en_port getNet]
+
 # Connect a chain
 # SDFH has only QN, so each flop shifts the inverse of its predecessor.
 proc stitch {index flops} {
@@ -159,10 +170,23 @@ proc stitch {index flops} {
     set source [[$inst findITerm QN] getNet]
   }
 
-  # Move scan_out off its tie
+  # Move scan_out off its tie, behind an AND with scan_en
+  # In functional operation scan_en is 0, so scan_out stays at 0 as the
+  # interface specification states, and the port does not follow the chain.
+  set gate [odb::dbInst_create $block $::scan_out_and "scan_out_gate_$index"]
+  if {$gate eq "NULL"} {
+    error "cannot create the scan_out gate of chain $index"
+  }
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $::scan_en_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $gated
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $source
+  $scan_out connect $gated
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
     foreach iterm [$old getITerms] {

@@ -196,6 +196,13 @@ Each check was run once on a bad input made for the purpose.
   core_clk: 60 of 129 bits wrong, first at cycle 1523; 1524 flops expected,
   no shift explains its output`` and exited 1, with the other 15 chains
   passing.
+- Scan flush, a scan_out gate without scan_en: in a copy of the netlist of
+  the clock-tree database of run r6, input B of ``scan_out_gate_3`` was
+  connected to the chain net on its input A. The run printed ``FAIL trace:
+  chain 3: gate scan_out_gate_3 does not have exactly one input from
+  scan_en`` and ``FAIL trace: 1525 of 23042 scan flops are on no chain``.
+  The unchanged netlist of the same database passed the trace, the
+  comparison with the chain list and the shift of all 16 chains (238 s).
 - Reset check, ``cpl_valid`` flop without reset: in a copy of ``place.v``
   the D pin of ``u_complete/cpl_valid_reg`` was connected to its own QN, so
   the flop keeps its unknown start. The run printed ``FAIL cpl_valid:

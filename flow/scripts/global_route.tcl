@@ -19,24 +19,49 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -global_routing
 report_stage grt_initial
 
-# Repair slew and capacitance on the routed estimate
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+# Close an incremental route
+# A few gcells can stay over capacity after the incremental passes. The whole
+# design is then routed again with the full congestion iterations, which stop
+# the stage if overflow remains.
+proc end_incremental {name} {
+  set report $::env(REPORT_DIR)/congestion_$name.rpt
+  file delete -force $report $::env(REPORT_DIR)/congestion.rpt
+  set overflow 0
+  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $report} message]} {
+    step "$name: incremental route stopped: $message"
+    set overflow 1
+  }
+  set reports [glob -nocomplain $report $::env(REPORT_DIR)/congestion.rpt]
+  foreach file $reports {
+    set channel [open $file]
+    set overflow [expr {$overflow + [regexp -all {violation type} [read $channel]]}]
+    close $channel
+  }
+  if {$overflow > 0} {
+    step "$name: $overflow gcells over capacity after the incremental route, routing the whole design again"
+    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+  } else {
+    step "$name: no overflow after the incremental route"
+  }
+}
 
-# Repair setup, then hold at the fast corner
+# Repair slew and capacitance on the routed estimate
+# The incremental route follows every net that the repairs change.
+global_route -start_incremental
+repair_design
+detailed_placement
+end_incremental repair_design
+
+# Repair setup, then hold at the fast corner, then the slew of the hold cells
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 set_dont_use $::env(DONT_USE)
-
-# Repair the slew of the new hold cells
 repair_design
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+end_incremental repair_timing
 check_placement -verbose
 global_connect
 

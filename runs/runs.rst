@@ -73,5 +73,16 @@ reports, without the macros.
      - 80,886 placed at density 0.50
      - 22,076 placed at density 0.50 (52.3% of the core with macros)
 
+   * - r6
+     - 3bc56f3
+     - detailed route (in progress when recorded)
+     - -21.5 placed, +1.1 after the tree, -120.4 at global route
+     - -0.10 placed, 0 after the tree, -0.82 at global route
+     - -5.0 ps (FF) after the tree, -31.1 ps (FF) at global route
+     - 0 (after a full reroute at each repair)
+     - 44,728 router violations after the first pass
+     - 80,847 placed, 90,200 after the tree, 91,923 at global route
+     - 22,388 placed (52.3% of the core with macros)
+
 Each run that decided something has a record beside this table, named after
 the run.

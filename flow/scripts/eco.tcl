@@ -10,9 +10,11 @@ set report_dir $::env(REPORT_DIR)
 
 # Time on the parasitics extracted after detailed routing
 # Extracting here would drop the router's patches from the database.
+# Each corner reads it for itself, so that fast-corner hold sees it too.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
 }
+report_parasitic_annotation
 report_stage eco_before
 
 # Record every cell and lock it

@@ -154,7 +154,17 @@ Wire by layer after the first pass, against r4:
 
 Shorts on M2 fell from 7,228 to 2,632 and M2's end-of-line keep-out
 markers from 17,532 to 12,112, which remain the largest class. The second
-pass had reached 40% with 33,800 violations after 28 minutes, at 39 GB.
+pass had reached 40% with 33,800 violations after 28 minutes, and 90% with
+14,751 after 74 minutes, at 42 GB of the machine's 47:
+
+.. code-block:: text
+
+       Completing 90% with 14751 violations.
+       elapsed time = 01:13:41, memory = 41957.02 (MB).
+
+The count falls pass by pass, so the run goes on; at about an hour a pass,
+its end, the ECO stage and the sign-off run do not fit in the time left to
+this pass.
 
 Not reached when recorded
 -------------------------

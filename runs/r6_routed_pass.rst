@@ -162,6 +162,22 @@ pass had reached 40% with 33,800 violations after 28 minutes, and 90% with
        Completing 90% with 14751 violations.
        elapsed time = 01:13:41, memory = 41957.02 (MB).
 
+The second pass ended after 89 minutes with 7,506 violations, a sixth of
+the first pass's count, at a peak of 42.6 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7506.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    234      0     90      0     31      0      7      0
+   EOL                  0    379      0     75      0    154      0     18      0      6      0      0
+   Metal Spacing       32    116      0   1067      0    319      0     49      0     12      0      0
+   Recheck             29    662      0    432      0     48      0      1      0      0      0      0
+   Short                0    216      8    185      2    239      1     16      0      8      1      2
+   eolKeepOut           0   1923      0    302      0    721      0     90      0     30      0      0
+   [INFO DRT-0267] cpu time = 11:26:25, elapsed time = 01:28:41, memory = 39191.33 (MB), peak = 42630.77 (MB)
+
 The count falls pass by pass, so the run goes on; at about an hour a pass,
 its end, the ECO stage and the sign-off run do not fit in the time left to
 this pass.

@@ -178,6 +178,9 @@ the first pass's count, at a peak of 42.6 GB:
    eolKeepOut           0   1923      0    302      0    721      0     90      0     30      0      0
    [INFO DRT-0267] cpu time = 11:26:25, elapsed time = 01:28:41, memory = 39191.33 (MB), peak = 42630.77 (MB)
 
+The third pass left 5,440 (74 minutes) and the fourth 348 (47 minutes);
+the fifth had started when this was written.
+
 The count falls pass by pass, so the run goes on; at about an hour a pass,
 its end, the ECO stage and the sign-off run do not fit in the time left to
 this pass.

@@ -191,6 +191,148 @@ The banks are single-ported, so a bank write and a bank read cannot share a
 cycle. Bank reads have priority while the AXI slice is free, writes
 otherwise.
 
+Floorplan
+---------
+
+The core is sized from the synthesized netlist. Its 12,389 um2 of cells
+and 7,773 um2 of macros at the starting utilization of 47% ask for
+42,896 um2. At 1.5:1 the width is rounded to 0.432 um and the height to
+2.16 um (eight rows), which gives a core of 253.584 x 168.480 um
+(42,724 um2, 47.2%) and, with a margin of 2.16 um on each side, a die of
+257.904 x 172.800 um. Scan, the clock tree and the repairs then raise the
+cell area, so the rows hold about 52% after placement.
+
+The SRAMs are placed by script on the M4 track grid, so that their pins sit
+on tracks, with two halos (4.32 um) between neighbours. Each pin edge faces
+the logic that uses it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Origin (um)
+     - Orientation
+     - Placement
+   * - ``u_lookup/u_desc_bank0``, ``bank1``
+     - ``fakeram7_256x34``
+     - 18.160, 60.480 and 14.160
+     - MY
+     - west column of the lookup channel, pins east
+   * - ``u_lookup/u_desc_bank2``, ``bank3``
+     - ``fakeram7_256x34``
+     - 51.090, 60.480 and 14.160
+     - R0
+     - east column, pins west across the 24 um channel
+   * - ``u_lookup/u_type_table``
+     - ``fakeram7_256x32``
+     - 64.340, 37.296
+     - MY
+     - back to back with the east column, pins toward stack and allocator
+   * - ``u_alloc/u_chunk_queue``
+     - ``fakeram_256x64``
+     - 51.090, 128.640
+     - MY
+     - under the chunk pins at the north edge
+   * - ``u_pending/u_pending_table``, ``u_gather0``
+     - ``fakeram_256x64``
+     - 100.688, 88.560 and 42.240
+     - MY
+     - west side of the pending channel
+   * - ``u_pending/u_gather1``
+     - ``fakeram_256x64``
+     - 139.408, 42.240
+     - R0
+     - east side of the pending channel
+   * - ``u_combine/u_stage_bank_lo``, ``hi``
+     - ``fakeram7_64x256``
+     - 183.216, 37.440 and 88.560
+     - R0
+     - east third, pins west to the open-line registers
+
+A band 5.4 um deep in front of each pin edge is held at 50% density, which
+leaves room for pin access and about five hold buffers per input, and gaps
+under 10.8 um between macros are blocked, since cells placed there could
+not reach their pins.
+
+Pins are spread evenly over their span in bus order, on tracks: M4 on the
+west and east edges, M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Pins
+   * - west
+     - 57.6 to 115.2
+     - field stream (162)
+   * - west
+     - 45.6 to 55.6
+     - clocks and resets (4)
+   * - west
+     - 8.0 to 41.6
+     - ring (34)
+   * - east
+     - 4.0 to 168.8
+     - AXI write channels (632)
+   * - north
+     - 4.0 to 82.0, 86.0 to 171.9, 175.9 to 253.9
+     - chunk refill (66), ``pt_in`` (576), completion (130)
+   * - south
+     - 4.0 to 82.0, 86.0 to 171.9
+     - test (34), ``pt_out`` (576)
+
+The two pass-through ranks are placed by script as strips of 16 rows, bits
+west to east in pin order: the first under the ``pt_in`` pins, the second
+centred on the boundary of the middle and east thirds at the south edge,
+so that both the base exit and the ECO exit lie within about 80 um of it.
+
+Power grid
+----------
+
+The grid ends with M7 straps, which are the block's supply pins. The chip
+lands its M8 rails on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along every row boundary
+     - 0.018
+     - 0.54 per net
+   * - M5
+     - vertical straps, VDD and VSS in pairs 0.072 apart
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps in pairs 0.096 apart
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps in pairs 0.48 apart, the supply pins
+     - 0.544
+     - 10.8
+
+The M2 rails join M5 through via stacks at each crossing, and M5 to M6 and
+M6 to M7 at theirs. The M6 to M7 via arrays are spread to a 78 nm cut
+pitch, because the generator's default pitch puts the V6 cuts 34 nm apart
+where the rules ask for 45 nm. The SRAMs carry their supplies as M4 rails
+across their full width, and the core M5 straps that pass over them reach
+those rails through M4 to M5 vias.
+
+The chip's grid above the block is not fixed yet. For the static IR
+analysis a feed point is taken every 43.2 um along each M7 strap of each
+net, as M8 rails at that pitch would give. The floorplan writes these
+points to ``power_sources.toml`` in its report folder, and they are copied
+into the sign-off configuration whenever the core size changes. Each SRAM
+counts 1.5 mW at full rate, and the limit is 3% of the supply on each
+rail.
+
 Clock tree and routing
 ----------------------
 

@@ -27,8 +27,64 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew and capacitance, setup, then hold at the fast corner
+# Find the register and SRAM clock pins of a net
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {([$master isBlock] && $pin eq "clk") || ($pin eq "CLK" && [regexp {^S?DFF|^SDF} [$master getName]])} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 global_route -start_incremental
+
+# Move registers off clock trunks
+# The global router routes a clock net that clocks a register directly as a
+# leaf, on the signal layers. One gated trunk with a single register on it
+# ran 90 um on M2 and M3 and cost the far leaves about 320 ps at the fast
+# corner. Each such register moves to the leaf net of the nearest buffer on
+# its trunk, so that the trunk is routed again on the clock layers.
+set moved_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks [clock_sinks $net]
+  if {![llength $sinks]} continue
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [clock_sinks $output]]} {
+      lappend leaves [list $inst $output]
+    }
+  }
+  if {![llength $leaves]} continue
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign [[lindex $leaf 0] getLocation] x y
+      set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [lindex $leaf 1]
+        set best_distance $distance
+      }
+    }
+    $sink disconnect
+    $sink connect $best
+    dict set moved_nets [$net getName] $net
+    dict set moved_nets [$best getName] $best
+    step "[[$sink getInst] getName] moved from [$net getName] to [$best getName]"
+  }
+}
+
+# Repair slew and capacitance, setup, then hold at the fast corner
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*}]
@@ -46,7 +102,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Clear the wires of every net on a new, resized or moved cell
-set touched [dict create]
+set touched $moved_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]

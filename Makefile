@@ -25,12 +25,12 @@ export PLATFORM_DIR TECH_LEF SITE CELL_LEFS SLOW_LIBS DFF_LIB PRIMARY_TAG
 export MACROS MACRO_LEFS MACRO_LIBS CLOCK_PERIOD_PS DONT_USE ABC_DRIVER ABC_LOAD_FF KOGGE_STONE
 export CORE_UTIL ASPECT DIE_MARGIN TAP_CELL TAP_DISTANCE MACRO_HALO PIN_LAYERS_H PIN_LAYERS_V
 export PLACE_DENSITY MIN_LAYER MAX_LAYER SCAN_CHAINS
-export VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT DRT_FIRST_ITERS FILL_CELLS
+export VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT ECO_DRT_ITERS FILL_CELLS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: flow synth floorplan scan gp place cts grt route1 route eco final gds check early ci latency signoff model clean FORCE
+.PHONY: flow synth floorplan scan gp place cts grt route eco final gds views check early ci latency signoff model clean FORCE
 
-flow: gds
+flow: views
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -39,7 +39,6 @@ gp:        $(BUILD_DIR)/3_2_gpl.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 grt:       $(BUILD_DIR)/5_1_grt.odb
-route1:    $(BUILD_DIR)/5_2_1_droute.odb
 route:     $(BUILD_DIR)/5_2_route.odb
 eco:       $(BUILD_DIR)/5_3_eco.odb
 final:     $(BUILD_DIR)/6_final.odb
@@ -85,14 +84,11 @@ $(STAMP_DIR)/grt.sig: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/global_route.tcl $(SDC_FILES),\
 	  $(LAYER_ADJUST) $(GRT_OVERFLOW_LIMIT) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS))
 
-$(STAMP_DIR)/route1.sig: $(BUILD_DIR)/5_1_grt.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/detail_route.tcl,$(DRT_FIRST_ITERS))
-
-$(STAMP_DIR)/route.sig: $(BUILD_DIR)/5_2_1_droute.odb FORCE
+$(STAMP_DIR)/route.sig: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/detail_route.tcl,)
 
 $(STAMP_DIR)/eco.sig: $(BUILD_DIR)/5_2_route.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN_PS))
+	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN_PS) $(ECO_DRT_ITERS))
 
 $(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/final.tcl $(SDC_FILES),$(FILL_CELLS))
@@ -128,9 +124,6 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sig
 $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sig
 	$(MAKE) do-grt
 
-$(BUILD_DIR)/5_2_1_droute.odb: $(STAMP_DIR)/route1.sig
-	$(MAKE) do-route1
-
 $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sig
 	$(MAKE) do-route
 
@@ -143,7 +136,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sig
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sig
 	$(MAKE) do-gds
 
-.PHONY: do-cts do-grt do-route1 do-route do-eco do-final do-gds
+.PHONY: do-cts do-grt do-route do-eco do-final do-gds
 do-cts:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
@@ -152,13 +145,9 @@ do-grt:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
 
-do-route1:
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	DRT_PART=first $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_1_droute.log
-
 do-route:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	DRT_PART=rest $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
 do-eco:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -171,6 +160,13 @@ do-final:
 do-gds:
 	@mkdir -p $(LOG_DIR)
 	flow/scripts/stream.sh 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own.
+views: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(LOG_DIR)
+	VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_slow.log
+	VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_fast.log
 
 # Checks
 CHECK_ODB ?= $(BUILD_DIR)/3_place.odb

@@ -85,8 +85,6 @@ LAYER_ADJUST  := M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 # Gcells over capacity that global routing may leave to the detailed router
 # after a repair (run r6 left two, each one track over).
 GRT_OVERFLOW_LIMIT := 20
-# Detailed-routing passes in the first routing stage, which saves its database
-# (r6 on 8 threads: 59 and 89 minutes for the first two passes, 44,728 and
-# 7,506 violations).
-DRT_FIRST_ITERS := 2
+# Detailed-routing passes of the ECO stage.
+ECO_DRT_ITERS := 64
 FILL_CELLS    := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))

@@ -128,7 +128,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 # Route the cleared nets
 if {[dict size $touched]} {
 detailed_route -output_drc $report_dir/eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(ECO_DRT_ITERS) -verbose 1
 }
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"

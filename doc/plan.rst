@@ -372,9 +372,9 @@ tracks on M2 and M3 in the combiner.
 
 After each repair at global route, up to 20 gcells of overflow are left to
 the detailed router rather than routing the whole design again, which would
-move the wires under the repairs. Detailed routing runs in two stages that
-each save a database: two passes from the global-route database, then a
-continuation from those wires until the router stops.
+move the wires under the repairs. Detailed routing then runs in one call
+until the router stops. A second call on routed wires starts again with a
+pass over the whole die, so splitting it saves no time.
 
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface

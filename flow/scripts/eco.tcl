@@ -91,7 +91,16 @@ unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set_dont_use $::env(DONT_USE)
 
-# Legalize the new cells and unlock the rest
+# Legalize the new and resized cells, then unlock the rest
+# A resized cell keeps its lock, so it is freed first or it overlaps its
+# neighbour (seen in run r8).
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

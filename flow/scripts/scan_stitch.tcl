@@ -141,6 +141,10 @@ set scan_out_and [[ord::get_db] findMaster AND2x2_ASAP7_75t_$::env(PRIMARY_TAG)]
 if {$scan_out_and eq "NULL"} {
   error "no AND2x2 master for the scan_out gates"
 }
+set scan_out_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_TAG)]
+if {$scan_out_buffer eq "NULL"} {
+  error "no BUFx2 master for the scan_out buffers"
+}
 set scan_en_port [$block findBTerm scan_en]
 if {$scan_en_port eq "NULL" || [$scan_en_port getNet] eq "NULL"} {
   error "port scan_en is missing or open"
@@ -184,9 +188,24 @@ proc stitch {index flops} {
   [$gate findITerm B] connect $::scan_en_net
   set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm Y] connect $gated
+
+  # Drive the port through a buffer beside it
+  # The gate is added after the flow has buffered the ports, and sign-off
+  # wants a buffer between every port and its logic.
+  set buffer [odb::dbInst_create $block $::scan_out_buffer "scan_out_buffer_$index"]
+  if {$buffer eq "NULL"} {
+    error "cannot create the scan_out buffer of chain $index"
+  }
+  set port_box [$scan_out getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [$port_box xMin] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+  [$buffer findITerm Y] connect $buffered
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $gated
+  $scan_out connect $buffered
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
     foreach iterm [$old getITerms] {

@@ -204,8 +204,9 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 item [expr {$top_straps > 0}] "supply pins on M7 straps: $top_straps"
 
 # Scan chains
-# Each chain is traced from its scan_in port through buffers, SI and QN, and
-# the AND gate whose other input comes from scan_en, to its scan_out port.
+# Each chain is traced from its scan_in port through buffers and hold cells,
+# SI and QN, and the AND gate whose other input comes from scan_en, to its
+# scan_out port.
 proc from_scan_en {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -217,7 +218,7 @@ proc from_scan_en {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
@@ -231,7 +232,7 @@ proc loads_through_buffers {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
-    if {[string match BUF* $master]} {
+    if {[regexp {^(BUF|HB)} $master]} {
       lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
     } elseif {[string match AND2* $master] && [from_scan_en [[$inst findITerm $other] getNet]]} {
       lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet]]

@@ -95,5 +95,16 @@ reports, without the macros.
      - 80,818 placed, 89,755 after the tree
      - 22,378 placed (52.4% of the core with macros)
 
+   * - r8
+     - 7d9483d
+     - GDS from the router's third pass (5,463 violations), whole sign-off run; ECO stage tried on the same database
+     - +18.6 placed, -9.7 after the tree, -0.2 at global route, -57.5 at sign-off (SS, func)
+     - 0 placed, -0.016 after the tree, -0.0002 at global route, -0.87 at sign-off
+     - -87.6 ps (FF) at global route, -48.3 ps (FF, func) at sign-off
+     - one gcell left to the detailed router at each repair
+     - 43,701 router violations after the first pass, 7,163 after the second, 5,463 after the third
+     - 80,818 placed, 89,755 after the tree, 92,432 at global route
+     - 22,378 placed (52.4% of the core with macros)
+
 Each run that decided something has a record beside this table, named after
 the run.

@@ -2,10 +2,11 @@ r8: full pass on the lookup fix
 ===============================
 
 Run r8 takes the RTL of 7d9483d from an empty build folder through the
-whole flow: the flow of e789a0d to global route, detailed routing with the
-per-pass reports of this record's first commit, and the ECO stage of
-f3d1198. Synthesis to global route ran on 8 threads and detailed routing on
-12, with the machine to itself. Figures are from the stage reports and logs
+flow to GDS: the flow of e789a0d to global route, then the two-stage
+routing script of 24dd329 with ``-drc_report_iter_step 1`` added to both
+calls (this copy was not committed; 152f4bd replaced it with one call),
+then the committed fill and stream stages. Synthesis to global route ran on
+8 threads and detailed routing on 12, with the machine to itself. Figures are from the stage reports and logs
 in ``build/ogm``.
 
 Rebuild
@@ -181,4 +182,8 @@ exceptions. runs/signoff.csv holds the run's main figures.
 
 The project's own checks ran on the same final views: the scan flush
 traces all 23,009 scan flops on the 16 chains and shifts a pattern through
-each (155 s).
+each (155 s), the four-state reset check finds the 7 control outputs known
+from 925 ps, SLVT is 3.0% of 92,432 cells, and the latency probe gives 7
+cycles. The floorplan check first failed its scan trace on this database
+(152 of 23,009 flops), because it stopped at hold cells on shift paths; it
+now walks through them (eac62ae) and passes.

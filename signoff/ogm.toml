@@ -48,10 +48,10 @@ modes = ["func"]
 reason = "asserted asynchronously, released through ogm_reset_sync in each domain"
 
 [[crossing]]
-scheme = "other"
+scheme = "static"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets in step with its clocks"
+reason = "the tester holds both resets deasserted for the whole of shift, since a reset would clear the chains"
 
 # Test controls
 [[crossing]]

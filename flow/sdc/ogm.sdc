@@ -123,10 +123,8 @@ set_output_delay {*}$ring_io -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_io -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
-  set_input_delay {*}$core_io -min 0 [get_ports core_rst_n]
-  set_input_delay {*}$ring_io -max [expr {0.4 * $ring_period}] [get_ports ring_rst_n]
-  set_input_delay {*}$ring_io -min 0 [get_ports ring_rst_n]
+  # Shift mode: the tester holds both resets deasserted, or the chains would clear.
+  set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 }
 
 # Cell pins matched by a name pattern, failing on no match
@@ -154,8 +152,8 @@ proc crossing_ends {from_clock to_clock} {
 # Raw reset to the handshake outputs
 # fld_ready, chk_ready and cpl_valid are ANDed with the raw core_rst_n so that no
 # transfer is offered while the core is in reset with its clock stopped, and
-# ring_out_frame likewise with ring_rst_n. In shift both resets are timed as
-# clocked inputs instead.
+# ring_out_frame likewise with ring_rst_n. In shift both resets are held
+# deasserted.
 set handshake_outputs [get_ports {fld_ready chk_ready cpl_valid}]
 if {$mode eq "func"} {
   # Bound the assertion edge to one core period (550 ps of it outside the block).

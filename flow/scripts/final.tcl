@@ -18,6 +18,13 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 # Report timing on extracted parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_final.spef
+
+# Read the SPEF back for each corner
+# Timed on the extraction in memory, r8's report read hold -70 ps at SS where
+# sign-off and the ECO stage, which read the SPEF per corner, read +14.6 ps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
+}
 report_stage final
 report_clock_skew > $report_dir/final_skew.txt
 

@@ -187,3 +187,76 @@ from 925 ps, SLVT is 3.0% of 92,432 cells, and the latency probe gives 7
 cycles. The floorplan check first failed its scan trace on this database
 (152 of 23,009 flops), because it stopped at hold cells on shift paths; it
 now walks through them (eac62ae) and passes.
+
+ECO trial on the same database
+------------------------------
+
+Beside the sign-off run, the ECO stage ran once on the third-pass
+database (``build/ogm_eco``, the final views' SPEF as the routed
+parasitics, 6 threads, ``ECO_DRT_ITERS=0`` for a single routing pass). Its
+first attempt stopped in legalization: a resized inverter in the
+pass-through strip kept its lock and overlapped its neighbour
+(DPL-0033); ca5a4b9 frees resized cells first. The second attempt read the
+SPEF per corner and started from exactly sign-off's figures (setup -57.5
+ps, hold +14.6 ps at SS and -48.3 ps at FF). It moved the two registers
+off their clock trunks, inserted 40 buffers on 73 nets over the slew
+limit, resized 16 cells for setup (+0.2 ps on its estimate) and inserted 58
+hold cells (+4.0 ps), cleared 147 wires of 245 touched nets, and routed
+again. The single routing pass went over the whole die in 44 minutes and
+left 7,566 violations, more than the 5,463 it started from, since the
+first pass of a call is not the router's late, violation-driven kind.
+
+A second whole sign-off run on these views (``build/ogm_eco``, no
+``--record``, 38 minutes) shows that the trunk move worked and what the
+next round needs. Its slack check also fails on the pending row for the
+pulse width, under which nothing fails there, and its record check on the
+figures that differ from the recorded run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ogm (not signed off): 22 passed; failed: slack, record; open: routing, drc,
+   lvs, clocks, electrical
+
+                       sign-off run (third pass)   ECO trial
+   setup, func SS      -57.5 ps, 31 endpoints      -187.1 ps, 117 endpoints
+   hold, func FF       -48.3 ps, 23 endpoints      -75.9 ps, 7 endpoints
+   pulse width         -137.6 ps, 1 pin            met
+   clock slew (TT)     744.8 ps                    240.4 ps
+   slew pins over (SS) 278, worst 749.6 ps         130, worst 439.8 ps
+   router violations   4,365, 466 shorts           6,105, 1,112 shorts
+   deck markers        283                         352
+   IR drop, power      1.21%, 60.7 mW              1.21%, 60.7 mW
+
+The pulse-width miss on the trunk's register is gone. The setup misses moved
+to the registers behind the g_line[5] trunk (-187.1 ps, 117 endpoints): now
+that the trunk runs on the clock layers, their clock arrives earlier, and
+the repair, which timed the trunk on its old parasitics, could not see
+that. A second ECO round on the new parasitics, or the move in the tree
+stage ahead of every repair, closes that loop.
+
+Changes from this run's reports
+-------------------------------
+
+- 46adf1a: shift holds both resets deasserted. ``signoff run --only
+  sdc,constrained,exceptions,crossings,slack`` on the recorded views with
+  that SDC: sdc, constrained, exceptions and crossings pass, and slack
+  fails only on the functional misses, seen in both modes.
+- d95f97c: the final stage times on its SPEF read back per corner. On the
+  recorded views that gives exactly sign-off's setup and hold, where the
+  extraction in memory read hold -70.0 ps at SS against sign-off's +14.6 ps.
+- eac62ae: the floorplan check walks through hold cells.
+- ca5a4b9: scan_out buffers in the stitch, resized cells freed in the ECO.
+- 152f4bd: routing in one call; ``make views``.
+
+None of these has run in a layout yet; they take effect from the next
+build.
+
+Next
+----
+
+Spread the 64 side clock gates toward their registers before the tree,
+move registers off trunks in the tree stage, rebuild with the changes above,
+route in one call to the router's end, then ECO rounds on the router's
+parasitics until timing closes, fill, GDS and the next whole sign-off run.
+The port skew at the AXI write data registers (85.3 ps) has not been
+examined yet.

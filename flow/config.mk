@@ -79,6 +79,11 @@ HOLD_BUFFER   := BUFx2_ASAP7_75t_R
 HOLD_MARGIN_PS := 12
 SETUP_MARGIN_PS := 5
 ECO_HOLD_MARGIN_PS := 4
+# Setup margin of the ECO stage's repair. Its nets are routed again after the
+# repair, so the stage leaves a few ps for the new wires.
+ECO_SETUP_MARGIN_PS := 5
+# Repeater on clock wires still over the slew limit after the routing.
+ECO_CLOCK_REPEATER := BUFx16f_ASAP7_75t_L
 
 # Routing
 CLOCK_MIN_LAYER := M4

@@ -111,10 +111,83 @@ foreach net [$block getNets] {
   }
 }
 
+# Buffer long clock wires
+# After the upsizing, 60 clock nets of r9's route still gave more than the
+# slew limit at a load at SS. Their drivers switch in 18 to 38 ps; the wire
+# is the cause: the router took the line and side-band branches 2 to 3 times
+# their span (a 3-pin g_line net: 70 um across, 200 um of wire on M3 to M7,
+# 5 kohm, 233 ps at its loads), and halving at the tree stage put the new
+# buffers at their loads, so the long wire stayed. Each net still over the
+# limit is halved along its longer side and each half gets a buffer halfway
+# between the driver and the half's centre, so that each wire is about half
+# as long and its RC a quarter.
+proc clock_load_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [clock_load_slew $net] > $::env(CLOCK_SLEW_LIMIT_PS)} {
+    lappend long_nets $net
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+foreach net $long_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  lassign $driver driver_x driver_y
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  if {$half} {
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  } else {
+    set groups [list $loads]
+  }
+  foreach group $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    set x [expr {($driver_x + $sum_x / $count) / (2.0 * $dbu)}]
+    set y [expr {($driver_y + $sum_y / $count) / (2.0 * $dbu)}]
+    incr repeaters
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(ECO_CLOCK_REPEATER) \
+      -location [list $x $y] -buffer_name clkrep_$repeaters -net_name clkrep_net_$repeaters
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+  }
+}
+step "[llength $long_nets] clock nets over the slew limit, $repeaters repeaters halfway to their loads"
+
 # Repair slew and capacitance, setup, then hold at the fast corner
 report_clock_network eco_upsized
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set_dont_use $::env(DONT_USE)

@@ -381,6 +381,24 @@ tree builder left branches of the large gated trees that drove a dozen leaf
 buffers across 130 um, and small gated trees with registers spread over
 100 um on one net.
 
+The routed wires of r9 were longer than that estimate. The detailed router
+took some branches of the line and side-band trees two to three times their
+span on M3 to M7 (a 3-pin ``g_line`` net 70 um across got 200 um of wire,
+about 5 kohm), so a BUFx24 that switches in 18 ps still gave its loads
+233 ps at SS. The halving above puts each new buffer at the centre of its
+half of the loads, which for a net of two or three loads is at the loads,
+so it leaves the long wire from the driver in place. One such net fed the
+clock gate of the AXI write data registers 197 ps of slew; the leaf buffer
+ahead of that gate took 117 ps, which made the AXI write registers the
+latest of the port registers (port skew 77.5 ps at SS). The ECO stage on
+the routed database therefore first upsizes every BUFx12 or BUFx16f clock
+driver over the limit to BUFx24 (a BUFx24 drives 46 fF in 39 ps where a
+BUFx12 takes 56 ps), and then puts a BUFx16f halfway between the driver and
+the centre of each half of the loads of every net still over the limit, so
+that each wire is about half as long and its RC about a quarter. The tree
+stage's own halving has not been changed to place its buffers the same way,
+since no tree has been built with it yet.
+
 A register on a net that also drives clock buffers turns that trunk into a
 leaf for the global router, which then routes it on M2 and M3. Each such
 group of registers gets a leaf buffer of its own, and the tree stage stops if

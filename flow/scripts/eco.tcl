@@ -213,10 +213,43 @@ check_placement -verbose
 
 # Clear the wires of every net on a new, resized or moved cell
 set touched $moved_nets
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $original $name] && [lrange [dict get $original $name] 0 1] eq $now} continue
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Clear the nets of the changed cells' neighbours too
+# The router's pin access of a cell depends on the cells that abut it in its
+# row. In r10's first try a pin of an untouched register beside the repair
+# had no access point once the router ripped up its net in the third pass
+# (DRT-1231), which ended the stage after 80 minutes. Every cell that abuts
+# a changed cell in its row, within 1 um, has its nets routed again.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set gap [expr {[$block getDbUnitsPerMicron]}]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$x1 < [$box xMin] - $gap || $x0 > [$box xMax] + $gap || $other eq $inst} continue
+    dict set neighbours [$other getName] $other
+  }
+}
+dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -232,13 +265,44 @@ dict for {name net} $touched {
     incr cleared
   }
 }
-step "[dict size $touched] nets touched by the repair, $cleared wires cleared"
+step "[llength $changed] cells changed, [dict size $neighbours] neighbours, [dict size $touched] nets touched, $cleared wires cleared"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+write_db $::env(BUILD_DIR)/5_3_eco_placed.odb
 
 # Route the cleared nets
-if {[dict size $touched]} {
-detailed_route -output_drc $report_dir/eco_route_drc.rpt \
-  -droute_end_iter $::env(ECO_DRT_ITERS) -verbose 1
+# Should the router still stop on a pin without an access point (DRT-1231),
+# that pin's net and the nets of its cell lose their wires too and the route
+# runs again, up to three times; a pin seen twice stops the stage.
+set failed_pins {}
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  utl::teeStringBegin
+  set status [catch {
+    detailed_route -output_drc $report_dir/eco_route_drc.rpt \
+      -droute_end_iter $::env(ECO_DRT_ITERS) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$status} break
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin] || $attempt == 4} {
+    error "detailed route failed: $message"
+  }
+  if {[lsearch -exact $failed_pins $pin] >= 0} {
+    error "detailed route failed twice on $pin"
+  }
+  lappend failed_pins $pin
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "detailed route failed on $pin, which the database does not know"
+  }
+  foreach other [[$iterm getInst] getITerms] {
+    set net [$other getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  step "attempt $attempt stopped at $pin without an access point; its cell's nets cleared"
 }
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"

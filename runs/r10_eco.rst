@@ -66,10 +66,12 @@ Two minutes into the third pass it stopped:
    [ERROR DRT-1231] Pin u_combine/g_side\[35\].stored\[81\]_reg/D does not have access point
 
 That register's net was not touched by the repair. The stage wrote nothing,
-so 80 minutes were lost. The stage now (52aceb5) also clears the nets of
-every cell that abuts a changed cell in its row, writes the placed
-database before the router, and, should the router stop on such a pin,
-clears that cell's nets and routes again, up to three times.
+so 80 minutes were lost. The stage was then changed (52aceb5) to clear
+also the nets of every cell that abuts a changed cell in its row, to write
+the placed database before the router, and, should the router stop on
+such a pin, to clear that cell's nets and route again, up to three times.
+The neighbour clearing did not help (below) and was taken out again after
+this run; the rest stays.
 
 Second try
 ----------
@@ -79,30 +81,48 @@ cells changed, 1,011 neighbours, 3,561 nets touched, 3,385 wires cleared.
 Clearing the neighbours' nets made the first passes heavier: 30,509
 violations after the first pass (30 min) and 3,727 after the second, where
 the first try had 10,991 and 1,928. Two minutes into the third pass the
-router stopped again, on the same pin. The router's log shows why the
-neighbour clearing did not help: its pin-access step covered 3,798 pins,
-those of the nets it had to route, so a pin on a net that kept its wires has
-no access point, and the router stops when a later pass rips that net up to
-mend a violation beside it. That the same pin failed twice at the same
-point points to a deterministic cause rather than a race between threads.
+router stopped again, on the same pin. Its pin-access step had covered
+3,798 pins in 479 unique instance patterns. That the same pin failed twice
+at the same point points to a deterministic cause rather than a race
+between threads.
 
 The stage then cleared that register's nets and routed again (attempt 2,
 from the same database, so from the first pass): 34,248 violations after
 the first pass (30 min, peak 47.8 GB with 1.3 GB of the machine left, no
-swap). The session's time ran out before the route ended, so r10 has no
-routed ECO database, no final views and no sign-off run; the figures of the
-base remain r9's.
+swap) and 7,442 after the second. In the third pass it stopped once more,
+on another untouched pin, ``u_combine/g_line\[3\].strobe\[35\]_reg/SE``,
+at 20:40. A third attempt could not have ended within the session, so the
+run was stopped there. r10 has no routed ECO database, no final views and
+no sign-off run; the figures of the base remain r9's.
 
-What the next try needs
+Trial: every signal wire cleared
+--------------------------------
+
+The first reading was that the router finds access points only for the
+pins of the nets it has to route, and fails when a later pass rips up a net
+that kept its wires. To test it, the stage was run once more with the wires
+of every signal net cleared after the incremental global route (90,361
+more wires; a trial change, not kept). The router's pin-access step again
+covered 3,798 pins in 479 unique instance patterns, as in every attempt of
+this run (and 3,759 in 470 in the ECO trial of r9). The count is that of
+the pins of the unique instance patterns, which the router computes once
+per pattern, so it says nothing about which nets are routed, and the first
+reading is not supported. The cause of the missing access points is not
+known. The trial was stopped as its first pass began, since a full route
+(about 3 hours by r9) could not end within the session.
+
+What the next run needs
 -----------------------
 
-- A pin access step that covers every pin near a ripped-up net, or a route
-  that cannot rip up a net that kept its wires. Clearing the nets of all
-  cells within a few rows of any violation the first pass leaves is one
-  way; routing only the cleared nets in a scratch session with the other
-  nets held as special wires ('signoff help closing', ECOs) is another.
-- A stage that keeps what it has routed: each try starts again from the
-  first pass, which costs 30 minutes and about 47 GB on 10 threads.
+- Find the cause: which cells abut the two failing registers after the
+  repair, and whether the router's access for their patterns holds there
+  (the router's debug output for one instance, on the placed database
+  that the stage now writes before routing).
+- Each attempt starts again from the first pass, about 90 minutes to its
+  third; a stage that keeps what it routed would save most of that.
 - The tree stage's own halving should put its buffers halfway to their
   loads, as the ECO stage now does, so that the route starts with fewer
   long clock wires.
+- Routing only the cleared nets in a scratch session, with the other nets
+  held as special wires ('signoff help closing', ECOs), would keep the
+  untouched wires, but has not been tried here.

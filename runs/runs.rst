@@ -118,12 +118,12 @@ reports, without the macros.
      - 22,384 placed (52.4% of the core with macros)
    * - r10
      - 7d9483d
-     - ECO stage on r9's route (clock repeaters, setup, hold and slew repair); its detailed routing stopped twice on a pin without an access point (DRT-1231) and had not ended when the session's time ran out: no final views, no sign-off
+     - ECO stage on r9's route (clock repeaters, setup, hold and slew repair); its detailed routing stopped three times, in the third pass, on pins without an access point (DRT-1231): no final views, no sign-off
      - +5.9 after the repair, before its routing (SS, route SPEF for the nets that kept their wires)
      - 0 after the repair, before its routing
      - +4.3 ps (FF) after the repair, before its routing
      - incremental global route of the 3,561 cleared nets
-     - first try: 10,991 after the first pass, 1,928 after the second, stopped in the third; second try: 30,509, 3,727, stopped in the third, then routed again from the first pass with that pin's nets cleared: 34,248 after the first pass
+     - first try: 10,991 after the first pass, 1,928 after the second, stopped in the third; second try: 30,509, 3,727, stopped in the third, then routed again from the first pass with that pin's nets cleared: 34,248, 7,442, stopped in the third on another pin; stopped there
      - r9's 92,968 plus 120 clock repeaters, 41 slew buffers, 12 hold buffers and 3 clones
      - not read
 

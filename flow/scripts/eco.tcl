@@ -227,36 +227,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clear the nets of the changed cells' neighbours too
-# The router's pin access of a cell depends on the cells that abut it in its
-# row. In r10's first try a pin of an untouched register beside the repair
-# had no access point once the router ripped up its net in the third pass
-# (DRT-1231), which ended the stage after 80 minutes. Every cell that abuts
-# a changed cell in its row, within 1 um, has its nets routed again.
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set gap [expr {[$block getDbUnitsPerMicron]}]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 other
-    if {$x1 < [$box xMin] - $gap || $x0 > [$box xMax] + $gap || $other eq $inst} continue
-    dict set neighbours [$other getName] $other
-  }
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 set cleared 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -265,14 +235,18 @@ dict for {name net} $touched {
     incr cleared
   }
 }
-step "[llength $changed] cells changed, [dict size $neighbours] neighbours, [dict size $touched] nets touched, $cleared wires cleared"
+step "[llength $changed] cells changed, [dict size $touched] nets touched, $cleared wires cleared"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 write_db $::env(BUILD_DIR)/5_3_eco_placed.odb
 
 # Route the cleared nets
-# Should the router still stop on a pin without an access point (DRT-1231),
-# that pin's net and the nets of its cell lose their wires too and the route
-# runs again, up to three times; a pin seen twice stops the stage.
+# Should the router stop on a pin without an access point (DRT-1231), that
+# pin's net and the nets of its cell lose their wires too and the route runs
+# again, up to three times; a pin seen twice stops the stage. Each attempt
+# starts again from the first pass. In r10 the router stopped so three
+# times, in its third pass, on pins of nets that the repair had not
+# touched; clearing the nets of the cells that abut the changed ones did
+# not prevent it, and its cause is not known.
 set failed_pins {}
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   utl::teeStringBegin

@@ -99,4 +99,8 @@ LAYER_ADJUST  := M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 GRT_OVERFLOW_LIMIT := 20
 # Detailed-routing passes of the ECO stage.
 ECO_DRT_ITERS := 64
+# Nets that the ECO stage routes again: all, or touched (those on new,
+# resized or moved cells). The incremental route stopped on pins without an
+# access point in run r10, so the stage routes every net again.
+ECO_ROUTE := all
 FILL_CELLS    := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))

@@ -227,15 +227,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With ECO_ROUTE = all, every signal and clock wire is cleared and the
+# router routes the whole block again on the guides of the global route.
+# The router computes its pin access afresh in each session; in r10 the
+# incremental route (ECO_ROUTE = touched) stopped three times in its third
+# pass (DRT-1231) on pins of nets that kept r9's wires. The router raises
+# this error when none of a pin's access points lies inside the region
+# being routed; a kept wire can enter a pin at a point that the new access
+# points do not include, and clearing one such net removed the stop at that
+# pin. This reading is not proven; a full route avoids the case.
 set cleared 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+if {$::env(ECO_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
+} elseif {$::env(ECO_ROUTE) eq "touched"} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+} else {
+  error "ECO_ROUTE is $::env(ECO_ROUTE), not all or touched"
 }
-step "[llength $changed] cells changed, [dict size $touched] nets touched, $cleared wires cleared"
+step "[llength $changed] cells changed, [dict size $touched] nets touched, $cleared wires cleared (ECO_ROUTE $::env(ECO_ROUTE))"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 write_db $::env(BUILD_DIR)/5_3_eco_placed.odb
 

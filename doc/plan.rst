@@ -437,6 +437,17 @@ move the wires under the repairs. Detailed routing then runs in one call
 until the router stops. A second call on routed wires starts again with a
 pass over the whole die, so splitting it saves no time.
 
+The ECO stage on the routed database routes every net again
+(``ECO_ROUTE := all``). Its incremental route, which cleared only the nets
+on changed cells, stopped three times in run r10 with pins that had no
+access point inside the region being routed (DRT-1231), each on a net that
+kept its wires. The likely cause, not proven, is that the router computes
+its pin access again in each session and a kept wire can enter a pin off
+the new access points. The full route of run r11 passed that point but
+converged slowly after its sixth pass (71 violations after nine passes, 4 h
+51 min), so the stage now has the router write its violations after every
+pass.
+
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface
 specification states, and the chains do not toggle the output ports.
@@ -569,4 +580,7 @@ round repairs such a miss if it remains once the nets are routed.
 
 Detailed routing, the timing after it and the GDS of a routed revision have
 not run yet. A full-die pass of the ECO stage took 44 minutes on 6 threads in
-run r8, and the revision needs at least one such pass.
+run r8, and the revision needs at least one such pass. The revision's route
+is incremental, so it may meet the stop on pins without an access point
+that ended the base's incremental ECO route in run r10; whether it does
+with the revision's fewer changed nets has not been tried.

@@ -126,6 +126,16 @@ reports, without the macros.
      - first try: 10,991 after the first pass, 1,928 after the second, stopped in the third; second try: 30,509, 3,727, stopped in the third, then routed again from the first pass with that pin's nets cleared: 34,248, 7,442, stopped in the third on another pin; stopped there
      - r9's 92,968 plus 120 clock repeaters, 41 slew buffers, 12 hold buffers and 3 clones
      - not read
+   * - r11
+     - 7d9483d
+     - ECO stage on r9's route, the same repair as r10, every net routed again; the route had not ended when it was stopped: no final views, no sign-off
+     - +5.9 after the repair, before its routing (as r10)
+     - 0 after the repair, before its routing
+     - +4.3 ps (FF) after the repair, before its routing
+     - incremental global route after the repair (764 nets on changed cells); the other nets kept r9's guides
+     - 45,532 after the first pass, 7,721 after the second, 5,692 after the third, 705, 214, 148, 79, 73 after the eighth (48 min), 71 after the ninth (36 min); stopped in its tenth pass, about five hours in
+     - as r10
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

@@ -260,6 +260,9 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_eco
 write_db $::env(BUILD_DIR)/5_3_eco_placed.odb
 
 # Route the cleared nets
+# The router writes its violations after every pass, so that a route
+# stopped before its end still shows where its last violations lie (r11
+# stalled at 73 after its eighth pass with no report written).
 # Should the router stop on a pin without an access point (DRT-1231), that
 # pin's net and the nets of its cell lose their wires too and the route runs
 # again, up to three times; a pin seen twice stops the stage. Each attempt
@@ -272,7 +275,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   utl::teeStringBegin
   set status [catch {
     detailed_route -output_drc $report_dir/eco_route_drc.rpt \
-      -droute_end_iter $::env(ECO_DRT_ITERS) -verbose 1
+      -droute_end_iter $::env(ECO_DRT_ITERS) -drc_report_iter_step 1 -verbose 1
   } message]
   set output [utl::teeStringEnd]
   if {!$status} break

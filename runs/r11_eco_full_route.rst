@@ -65,10 +65,9 @@ each pass, while the violations fell by a few a pass (the ninth's 71: 25
 metal spacing, 24 end-of-line keep-out, 11 shorts, 7 cut spacing on V3 and
 V4, 4 end-of-line, on M2 to M5). The router writes its violation report
 only at its end, so where they lie was not read. The run was stopped in
-its tenth pass, about five hours after the router began, so
-that this work could land within the session's time. r11 has no routed
-ECO database, no final views and no sign-off; the figures of the base
-remain r9's.
+its tenth pass, about five hours after the router began, for want of
+time. r11 has no routed ECO database, no final views and no sign-off; the
+figures of the base remain r9's.
 
 What the run showed
 -------------------
@@ -90,8 +89,8 @@ What the next run needs
   (``-drc_report_iter_step 1``, as the route stage does), so that a stalled
   route shows where it stalls; read that report before changing the
   stage's placement of repeaters.
-- The route of the stage takes most of a session; it should start first
-  and alone.
+- The route of the stage takes five hours or more on 10 threads and the
+  whole machine's memory; it should start first and alone.
 - An incremental route would save most of that time if the kept wires
   that enter a pin off the new access points were found and cleared
   beforehand; this has not been tried.

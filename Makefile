@@ -28,7 +28,7 @@ export PLACE_DENSITY MIN_LAYER MAX_LAYER SCAN_CHAINS
 export CLOCK_SLEW_LIMIT_PS CLOCK_SPLIT_SPAN CLOCK_SPLIT_DEPTH VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_CLOCK_REPEATER CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT ECO_DRT_ITERS ECO_ROUTE FILL_CELLS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: flow synth floorplan scan gp place cts grt route eco final gds views check early ci latency signoff model clean FORCE
+.PHONY: flow synth floorplan scan gp place cts grt route eco eco_route eco_clean final gds views check early ci latency signoff model clean FORCE
 
 flow: views
 
@@ -40,7 +40,9 @@ place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 grt:       $(BUILD_DIR)/5_1_grt.odb
 route:     $(BUILD_DIR)/5_2_route.odb
-eco:       $(BUILD_DIR)/5_3_eco.odb
+eco:       $(BUILD_DIR)/5_3_eco_placed.odb
+eco_route: $(BUILD_DIR)/5_4_eco_route.odb
+eco_clean: $(BUILD_DIR)/5_5_eco_clean.odb
 final:     $(BUILD_DIR)/6_final.odb
 gds:       $(BUILD_DIR)/6_final.gds
 
@@ -88,9 +90,15 @@ $(STAMP_DIR)/route.sig: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/detail_route.tcl,)
 
 $(STAMP_DIR)/eco.sig: $(BUILD_DIR)/5_2_route.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_DRT_ITERS) $(ECO_ROUTE))
+	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_ROUTE))
 
-$(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_3_eco.odb FORCE
+$(STAMP_DIR)/eco_route.sig: $(BUILD_DIR)/5_3_eco_placed.odb FORCE
+	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_route.tcl $(SDC_FILES),$(ECO_DRT_ITERS))
+
+$(STAMP_DIR)/eco_clean.sig: $(BUILD_DIR)/5_4_eco_route.odb FORCE
+	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_clean.tcl $(SDC_FILES),)
+
+$(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_5_eco_clean.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/final.tcl $(SDC_FILES),$(FILL_CELLS))
 
 $(STAMP_DIR)/gds.sig: $(BUILD_DIR)/6_final.odb FORCE
@@ -140,8 +148,14 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMP_DIR)/grt.sig
 $(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route.sig
 	$(MAKE) do-route
 
-$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco.sig
+$(BUILD_DIR)/5_3_eco_placed.odb: $(STAMP_DIR)/eco.sig
 	$(MAKE) do-eco
+
+$(BUILD_DIR)/5_4_eco_route.odb: $(STAMP_DIR)/eco_route.sig
+	$(MAKE) do-eco-route
+
+$(BUILD_DIR)/5_5_eco_clean.odb: $(STAMP_DIR)/eco_clean.sig
+	$(MAKE) do-eco-clean
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sig
 	$(MAKE) do-final
@@ -150,7 +164,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sig
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sig
 	$(MAKE) do-gds
 
-.PHONY: do-cts do-grt do-congestion do-clock-picture do-route do-eco do-final do-gds
+.PHONY: do-cts do-grt do-congestion do-clock-picture do-route do-eco do-eco-route do-eco-clean do-final do-gds
 do-cts:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
@@ -175,6 +189,14 @@ do-route:
 do-eco:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+
+do-eco-route:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_route.log
+
+do-eco-clean:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(OPENROAD) flow/scripts/eco_clean.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco_clean.log
 
 do-final:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -97,8 +97,11 @@ LAYER_ADJUST  := M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 # Gcells over capacity that global routing may leave to the detailed router
 # after a repair (run r6 left two, each one track over).
 GRT_OVERFLOW_LIMIT := 20
-# Detailed-routing passes of the ECO stage.
-ECO_DRT_ITERS := 64
+# Detailed-routing passes of the ECO route stage. Its database is written
+# after them with what violations are left; the clean stage routes their nets
+# again and runs the router to its end. Seven passes took 3 h 27 min in r11
+# (79 violations left), so the stage ends inside a working session.
+ECO_DRT_ITERS := 7
 # Nets that the ECO stage routes again: all, or touched (those on new,
 # resized or moved cells). The incremental route stopped on pins without an
 # access point in run r10, so the stage routes every net again.

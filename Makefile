@@ -208,10 +208,17 @@ do-gds:
 
 # Hand-off views
 # Each corner's timing view is written in a session of its own.
+# The constraints of each mode are written in sessions of their own too.
 views: $(BUILD_DIR)/6_final.gds
+	$(MAKE) do-views
+
+.PHONY: do-views
+do-views:
 	@mkdir -p $(LOG_DIR)
 	VIEW_CORNER=slow $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_slow.log
 	VIEW_CORNER=fast $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_fast.log
+	VIEW_CORNER=sdc SIGNOFF_MODE=func $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_sdc_func.log
+	VIEW_CORNER=sdc SIGNOFF_MODE=shift $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_sdc_shift.log
 
 # Checks
 CHECK_ODB ?= $(BUILD_DIR)/3_place.odb

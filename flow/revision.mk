@@ -33,6 +33,8 @@ $(REVISION_DIR)/6_final.gds: $(REVISION_DIR)/6_final.odb
 revision_views: $(REVISION_DIR)/6_final.gds
 	VIEW_CORNER=slow BUILD_DIR=$(REVISION_DIR) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(REVISION_LOGS)/7_views_slow.log
 	VIEW_CORNER=fast BUILD_DIR=$(REVISION_DIR) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(REVISION_LOGS)/7_views_fast.log
+	VIEW_CORNER=sdc SIGNOFF_MODE=func BUILD_DIR=$(REVISION_DIR) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(REVISION_LOGS)/7_views_sdc_func.log
+	VIEW_CORNER=sdc SIGNOFF_MODE=shift BUILD_DIR=$(REVISION_DIR) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(REVISION_LOGS)/7_views_sdc_shift.log
 	cp flow/scripts/revision.tcl $(REVISION_DIR)/views/ogm_eco.tcl
 
 # Cells touched and the clock network against the base

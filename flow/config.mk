@@ -102,6 +102,9 @@ GRT_OVERFLOW_LIMIT := 20
 # again and runs the router to its end. Seven passes took 3 h 27 min in r11
 # (79 violations left), so the stage ends inside a working session.
 ECO_DRT_ITERS := 7
+# Detailed-routing passes of the ECO revision's incremental routes, which
+# run to the router's end in the revision's one session.
+REVISION_DRT_ITERS := 64
 # Nets that the ECO stage routes again: all, or touched (those on new,
 # resized or moved cells). The incremental route stopped on pins without an
 # access point in run r10, so the stage routes every net again.

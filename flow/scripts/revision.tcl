@@ -90,7 +90,7 @@ proc route_changes {name before extra_nets} {
   global_route -end_incremental -allow_congestion -verbose
 
   detailed_route -output_drc $::env(REPORT_DIR)/${name}_route_drc.rpt \
-    -droute_end_iter $::env(ECO_DRT_ITERS) -verbose 1
+    -droute_end_iter $::env(REVISION_DRT_ITERS) -drc_report_iter_step 1 -verbose 1
   if {![design_is_routed]} {
     error "$name: unrouted nets remain"
   }

@@ -441,12 +441,28 @@ The ECO stage on the routed database routes every net again
 (``ECO_ROUTE := all``). Its incremental route, which cleared only the nets
 on changed cells, stopped three times in run r10 with pins that had no
 access point inside the region being routed (DRT-1231), each on a net that
-kept its wires. The likely cause, not proven, is that the router computes
-its pin access again in each session and a kept wire can enter a pin off
-the new access points. The full route of run r11 passed that point but
-converged slowly after its sixth pass (71 violations after nine passes, 4 h
-51 min), so the stage now has the router write its violations after every
-pass.
+kept its wires. In the router's source, a worker finds a net's pins where
+the net's kept wires end on them, and takes only those of the pin's access
+points that lie inside its region; if none does, it stops with this error.
+The likely cause, not proven, is that the router computes its pin access
+again in each session, from the placement it is given, so that after the
+repair a kept wire can end on a pin off the new access points. A full route
+of the repaired placement avoids the case.
+
+The full route of run r11 converged slowly after its sixth pass (79
+violations after seven passes, 68 in the tenth, 36 to 48 minutes a pass on
+about one core), longer than a working session. The ECO route is therefore
+split in three stages, each writing its database:
+
+- ``eco`` repairs on the route's SPEF and clears the wires
+  (``5_3_eco_placed.odb``);
+- ``eco_route`` runs ``ECO_DRT_ITERS`` = 7 passes of the router and writes
+  the route with the violations left (``5_4_eco_route.odb``), after about
+  3.5 hours by r11;
+- ``eco_clean`` clears the wires of every net that those violations name
+  and runs the router to its end (``5_5_eco_clean.odb``), which the final
+  stage reads. It routes the same placement as ``eco_route``, so its pin
+  access is computed on the cells that the kept wires were routed to.
 
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface
@@ -583,4 +599,6 @@ not run yet. A full-die pass of the ECO stage took 44 minutes on 6 threads in
 run r8, and the revision needs at least one such pass. The revision's route
 is incremental, so it may meet the stop on pins without an access point
 that ended the base's incremental ECO route in run r10; whether it does
-with the revision's fewer changed nets has not been tried.
+with the revision's fewer changed nets has not been tried. Its routes run
+to the router's end (``REVISION_DRT_ITERS`` = 64) in the revision's one
+session.

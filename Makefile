@@ -254,7 +254,8 @@ include scripts/checks.mk
 
 # Sign-off
 # The whole sign-off run and the project's own checks all run on the final
-# views, and the target fails if any of them failed.
+# views of the base and then of the ECO revision, which is built from the
+# base's routed database, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= build/signoff/ogm
@@ -266,6 +267,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	$(MAKE) dft_checks || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) port_skew || status=1; \
+	$(MAKE) revision_signoff || status=1; \
 	exit $$status
 
 # Field latency and line close times on the RTL

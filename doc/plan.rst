@@ -407,6 +407,19 @@ the tree is built. Global placement leaves a gate where its enable pulls it,
 since its output net gives no pull inside the box of its loads, and the 64
 side-band gates of the combiner had ended in one 16 x 12 um patch.
 
+Placing each gate at its registers does not spread the side-band trees,
+since the 64 side-band groups overlap. On r9's placed database each of the
+64 gates clocks 107 registers spread over about 148 x 70 um (x 101 to 250
+um, y 3 to 74 um), the same region for every group, so each gate's tree
+spans the whole region and every gate and its first buffers lie near the
+common centre. On r11's repaired placement 157 clock buffers and gates
+stand in a 30 x 18 um area at x 140 to 170 um, y 18 to 36 um, and r9's
+route left its last violations there, among the side-band clock nets near
+x 153 um, y 28 um. The planned change, not yet made, clones each side-band
+gate once for each part of the region, so that each copy is placed at the
+registers of its own group in that part and drives them without a tree
+below it, and the tree builder balances the copies' clock pins.
+
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the leaf net of the nearest register afterwards. Otherwise the tree
 builder gives the SRAMs a macro tree of their own that arrives well ahead of

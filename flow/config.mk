@@ -73,6 +73,9 @@ CTS_CLUSTER_DIAMETER := 30
 # loads already span less than this half-perimeter (um). Halving again cut no
 # more slew and added 93 ps of skew (run r9).
 CLOCK_SPLIT_SPAN := 40
+# Half-perimeter within which one clock gate drives its registers; a gate
+# whose registers spread wider is copied (tree stage).
+CLOCK_GATE_SPAN := 80
 CLOCK_SPLIT_DEPTH := 1
 CTS_DELAY_BUFFER_DERATE := 1.0
 HOLD_BUFFER   := BUFx2_ASAP7_75t_R

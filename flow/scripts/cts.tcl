@@ -40,8 +40,92 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   incr gates
 }
-detailed_placement
 step "$gates clock gates placed at the centre of their registers"
+
+# Copy each clock gate whose registers spread wide
+# The 64 side-band groups of the combiner overlap: each gate clocks 107
+# registers over about 148 x 70 um, the same region for every group (r9's
+# placement), so every gate's tree spans the region, its top lies at the
+# common centre, and 157 clock cells met in 30 x 18 um there, where r9's
+# route left its last violations. A gate's registers are therefore halved
+# along the longer side of their box until each part lies within a
+# half-perimeter of CLOCK_GATE_SPAN, and each part beyond the first gets a
+# copy of the gate, with the same clock, enable and test enable, placed at
+# the centre of its registers. The tree builder then balances the copies'
+# clock pins with the other sinks.
+proc gate_parts {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {[llength $sinks] < 2 || ($x1 - $x0 + $y1 - $y0) <= $::env(CLOCK_GATE_SPAN) * $dbu} {
+    return [list $sinks]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+  set sinks [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [gate_parts [lrange $sinks 0 [expr {$half - 1}]]] [gate_parts [lrange $sinks $half end]]]
+}
+set copied 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set parts [gate_parts $sinks]
+  if {[llength $parts] < 2} continue
+  incr copied
+  set index 0
+  foreach part $parts {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $part {
+      lassign $sink iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $part]
+    set gate $inst
+    if {$index > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || $pin eq "GCLK" || [$net isSpecial]} continue
+        [$gate findITerm $pin] connect $net
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_copy$index"]
+      $net setSigType [$gclk getSigType]
+      [$gate findITerm GCLK] connect $net
+      foreach sink $part {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+detailed_placement
+step "$copied clock gates copied $copies times, each copy at its part of the registers within $::env(CLOCK_GATE_SPAN) um"
 
 # Find a clock net that drives clock buffers or gates
 # The tree builder's dummy loads drive nothing and do not count.
@@ -137,8 +221,12 @@ foreach entry $sram_pins {
 # The tree builder leaves some branches of the large gated trees driving a
 # dozen leaf buffers across 130 um, and small gated trees driving registers
 # across 100 um, up to 230 ps of slew on the M3 estimate. Each clock net over
-# the slew limit is halved along its longer side, with a buffer at the centre
-# of each half, until its loads lie within CLOCK_SPLIT_SPAN.
+# the slew limit is halved along its longer side, with a buffer halfway
+# between the driver and the centre of each half, until its loads lie within
+# CLOCK_SPLIT_SPAN. A buffer at the centre of its half sits at the loads of a
+# net of two or three loads and leaves the long wire from the driver as it
+# is; halfway, it halves that wire too (the ECO stage's repeaters on r9's
+# route brought the register clock slew at SS from 116.3 to 59.8 ps so).
 set split_count 0
 proc split_clock_net {net depth} {
   global split_count
@@ -149,14 +237,26 @@ proc split_clock_net {net depth} {
   set y0 1e18
   set x1 -1e18
   set y1 -1e18
+  set driver_x ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm $x $y]
     set x0 [expr {min($x0, $x)}]
     set y0 [expr {min($y0, $y)}]
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
+  }
+  foreach bterm [$net getBTerms] {
+    if {$driver_x eq "" && [$bterm getIoType] eq "INPUT"} {
+      lassign [$bterm getFirstPinLocation] found driver_x driver_y
+    }
+  }
+  if {$driver_x eq ""} {
+    error "clock net [$net getName] has no driver to split from"
   }
   if {[llength $loads] < 2 || $depth >= $::env(CLOCK_SPLIT_DEPTH) || ($x1 - $x0 + $y1 - $y0) <= $::env(CLOCK_SPLIT_SPAN) * $dbu} {
     return
@@ -176,8 +276,10 @@ proc split_clock_net {net depth} {
     }
     incr split_count
     set count [llength $group]
+    set at_x [expr {($driver_x + $sum_x / $count) / 2.0}]
+    set at_y [expr {($driver_y + $sum_y / $count) / 2.0}]
     insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(CTS_BUFFERS) \
-      -location [list [expr {$sum_x / ($count * $dbu)}] [expr {$sum_y / ($count * $dbu)}]] \
+      -location [list [expr {$at_x / $dbu}] [expr {$at_y / $dbu}]] \
       -buffer_name clksplit_$split_count -net_name clksplit_net_$split_count
     set child [[lindex $group 0 0] getNet]
     $child setSigType CLOCK

@@ -375,8 +375,8 @@ detours. A BUFx12 drives such a leaf in 35 ps, where a BUFx8 would take 47 ps,
 so the tree uses BUFx12 with a BUFx16f root. Clock wires are estimated on M3
 while the tree is built. A trunk of 40 um on M3 ahead of a 10 fF load gives
 about 50 ps, so any clock net still over the limit after the tree builder is
-halved along its longer side, with a BUFx12 at the centre of each half, until
-its loads lie within a half-perimeter of 40 um. In the trees built so far the
+halved along its longer side, with a BUFx12 halfway between the driver and
+the centre of each half, until its loads lie within a half-perimeter of 40 um. In the trees built so far the
 tree builder left branches of the large gated trees that drove a dozen leaf
 buffers across 130 um, and small gated trees with registers spread over
 100 um on one net.
@@ -396,8 +396,8 @@ driver over the limit to BUFx24 (a BUFx24 drives 46 fF in 39 ps where a
 BUFx12 takes 56 ps), and then puts a BUFx16f halfway between the driver and
 the centre of each half of the loads of every net still over the limit, so
 that each wire is about half as long and its RC about a quarter. The tree
-stage's own halving has not been changed to place its buffers the same way,
-since no tree has been built with it yet.
+stage's own halving now places its buffers the same way, halfway between
+the driver and the centre of each half (run r13, not yet routed).
 
 A register on a net that also drives clock buffers turns that trunk into a
 leaf for the global router, which then routes it on M2 and M3. Each such
@@ -415,10 +415,17 @@ spans the whole region and every gate and its first buffers lie near the
 common centre. On r11's repaired placement 157 clock buffers and gates
 stand in a 30 x 18 um area at x 140 to 170 um, y 18 to 36 um, and r9's
 route left its last violations there, among the side-band clock nets near
-x 153 um, y 28 um. The planned change, not yet made, clones each side-band
-gate once for each part of the region, so that each copy is placed at the
-registers of its own group in that part and drives them without a tree
-below it, and the tree builder balances the copies' clock pins.
+x 153 um, y 28 um. The tree stage therefore copies each clock gate whose
+registers spread over more than ``CLOCK_GATE_SPAN`` = 80 um of
+half-perimeter: the registers are halved along the longer side of their
+box until each part lies within that span, each part beyond the first gets
+a copy of the gate with the same clock, enable and test enable, placed at
+the centre of its registers, and the tree builder balances the copies'
+clock pins with the other sinks. On r9's placement (trial run r13) 90 of
+the 141 gates were copied, 504 copies in all; at global route the register
+clock skew fell from 274.4 to 151.4 ps and the clock pins over 60 ps from
+294 to 98. The 64 copies of each part still stand at one centre, so the
+densest 10 x 10 um tiles hold about 100 clock cells as before.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the leaf net of the nearest register afterwards. Otherwise the tree

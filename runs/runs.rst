@@ -136,6 +136,16 @@ reports, without the macros.
      - 45,532 after the first pass, 7,721 after the second, 5,692 after the third, 705, 214, 148, 79, 73 after the eighth (48 min), 71 after the ninth (36 min); stopped in its tenth pass, about five hours in
      - as r10
      - not read
+   * - r13
+     - 7d9483d
+     - trial of the tree stage with clock-gate copies and halfway split buffers on r9's placement, to global route (not routed in detail)
+     - -7.1 after the tree, +0.7 at global route
+     - -0.007 after the tree, 0 at global route
+     - -3.3 ps (FF) at global route
+     - 0
+     - not run
+     - 92,717 after the tree, 93,454 at global route
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

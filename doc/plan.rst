@@ -476,9 +476,9 @@ split in three stages, each writing its database:
 
 - ``eco`` repairs on the route's SPEF and clears the wires
   (``5_3_eco_placed.odb``);
-- ``eco_route`` runs ``ECO_DRT_ITERS`` = 7 passes of the router and writes
-  the route with the violations left (``5_4_eco_route.odb``), after about
-  3.5 hours by r11;
+- ``eco_route`` runs the router to its pass ``ECO_DRT_ITERS`` = 7 (eight
+  passes, counted from 0) and writes the route with the violations left
+  (``5_4_eco_route.odb``), after about 4 h 15 min by r11's pass times;
 - ``eco_clean`` clears the wires of every net that those violations name
   and runs the router to its end (``5_5_eco_clean.odb``), which the final
   stage reads. It routes the same placement as ``eco_route``, so its pin

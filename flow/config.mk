@@ -100,10 +100,12 @@ LAYER_ADJUST  := M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 # Gcells over capacity that global routing may leave to the detailed router
 # after a repair (run r6 left two, each one track over).
 GRT_OVERFLOW_LIMIT := 20
-# Detailed-routing passes of the ECO route stage. Its database is written
-# after them with what violations are left; the clean stage routes their nets
-# again and runs the router to its end. Seven passes took 3 h 27 min in r11
-# (79 violations left), so the stage ends inside a working session.
+# Last detailed-routing pass of the ECO route stage. The router counts its
+# passes from 0 and runs this one too, so 7 gives eight passes (r12). The
+# database is written after them with what violations are left; the clean
+# stage routes their nets again and runs the router to its end. The first
+# seven passes took 3 h 27 min in r11 (79 violations left) and the eighth
+# 48 min, so the stage ends inside a working session.
 ECO_DRT_ITERS := 7
 # Detailed-routing passes of the ECO revision's incremental routes, which
 # run to the router's end in the revision's one session.

@@ -19,7 +19,8 @@ proc count_violations {file} {
 }
 
 # Route
-# The stage stops after ECO_DRT_ITERS passes and writes its database with
+# The stage stops after the router's pass ECO_DRT_ITERS (passes count from
+# 0, so 7 gives eight passes) and writes its database with
 # the violations still left, so that a route longer than a working session
 # is kept; the next stage (eco_clean.tcl) routes the nets of those
 # violations again and runs the router to its end. In r11 the full route of
@@ -67,5 +68,5 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO route"
 }
-step "ECO route: [count_violations $report_dir/eco_route_drc.rpt] violations left after $::env(ECO_DRT_ITERS) passes"
+step "ECO route: [count_violations $report_dir/eco_route_drc.rpt] violations left after pass $::env(ECO_DRT_ITERS)"
 write_db $::env(BUILD_DIR)/5_4_eco_route.odb

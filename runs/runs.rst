@@ -136,6 +136,16 @@ reports, without the macros.
      - 45,532 after the first pass, 7,721 after the second, 5,692 after the third, 705, 214, 148, 79, 73 after the eighth (48 min), 71 after the ninth (36 min); stopped in its tenth pass, about five hours in
      - as r10
      - not read
+   * - r12
+     - 7d9483d
+     - ECO route in stages on r11's repaired placement of r9's route: eight router passes written with their violations, then the clean stage; stopped in the clean stage's third pass: no final views, no sign-off
+     - +5.9 after the repair, before its routing (as r10)
+     - 0 after the repair, before its routing
+     - +4.3 ps (FF) after the repair, before its routing
+     - as r11
+     - 45,532, 7,721, 5,692, 705, 214, 148, 79, 73 after the eight passes (as r11); clean stage with 44 nets cleared: 2,455 after its first pass, 1,135 after its second
+     - as r10
+     - not read
    * - r13
      - 7d9483d
      - trial of the tree stage with clock-gate copies and halfway split buffers on r9's placement, to global route (not routed in detail)

@@ -483,6 +483,10 @@ split in three stages, each writing its database:
   and runs the router to its end (``5_5_eco_clean.odb``), which the final
   stage reads. It routes the same placement as ``eco_route``, so its pin
   access is computed on the cells that the kept wires were routed to.
+  In run r12 it met no pin without an access point, but its first pass
+  found 2,455 violations where the route it read had 73 (1,135 after its
+  second pass), so a route continued in a new session costs several passes
+  of the router, not one.
 
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface

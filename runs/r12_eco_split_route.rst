@@ -68,7 +68,8 @@ clean, spread beyond the cleared nets; why was not read. Its second pass
 left 1,135 (22 min), in 46 of the die's 20 x 20 um tiles, most in the
 side-band region (x 140 to 220 um, y 20 to 40 um: 517) and on the west
 side (x 0 to 60 um, y 100 to 160 um: 303). The stage was stopped in its
-third pass, about 55 minutes in, for want of time; it wrote no database.
+third pass (still at 20% of it after 19 minutes), about 70 minutes in,
+for want of time; it wrote no database.
 
 Status
 ------

@@ -76,6 +76,7 @@ proc gate_parts {sinks} {
 }
 set copied 0
 set copies 0
+set split_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gclk [[$inst findITerm GCLK] getNet]
@@ -120,9 +121,68 @@ foreach inst [$block getInsts] {
     }
     $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
     $gate setPlacementStatus PLACED
+    lappend split_gates $gate
     incr index
   }
 }
+
+# Spread the gates that stand together
+# The side-band groups overlap, so the same part of every group has nearly
+# the same centre: r14 stacked the 64 groups' copies at each part's centre,
+# and its route's last violations lay between those copies' clock nets. Gates
+# of split groups within CLOCK_GATE_STACK um of one another (Manhattan, from
+# the first unassigned gate) are set out on a square grid of CLOCK_GATE_PITCH
+# about their mean, in the order of their names, so that each copy's tree
+# starts from a point of its own. A copy then stands at most half the grid's
+# side (about 14 um for 64 gates at 4 um) from the centre of its registers.
+set dbu [$block getDbUnitsPerMicron]
+set pending [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $split_gates]
+set spread 0
+while {[llength $pending]} {
+  lassign [[lindex $pending 0] getLocation] x0 y0
+  set stack {}
+  set rest {}
+  foreach gate $pending {
+    lassign [$gate getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $::env(CLOCK_GATE_STACK) * $dbu} {
+      lappend stack $gate
+    } else {
+      lappend rest $gate
+    }
+  }
+  set pending $rest
+  if {[llength $stack] < 2} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach gate $stack {
+    lassign [$gate getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set n [llength $stack]
+  set side [expr {int(ceil(sqrt($n)))}]
+  set pitch [expr {$::env(CLOCK_GATE_PITCH) * $dbu}]
+  set x_start [expr {$sum_x / $n - ($side - 1) * $pitch / 2.0}]
+  set y_start [expr {$sum_y / $n - ($side - 1) * $pitch / 2.0}]
+  set i 0
+  foreach gate $stack {
+    $gate setLocation [expr {round($x_start + ($i % $side) * $pitch)}] [expr {round($y_start + ($i / $side) * $pitch)}]
+    incr i
+  }
+  incr spread $n
+}
+step "$spread clock gates spread on grids of $::env(CLOCK_GATE_PITCH) um"
+
+# Buffer the test enable again
+# The copies share the original gates' test enable, whose buffer tree was
+# built for the originals: r14 left 797 SE pins over the slew limit (worst
+# 2,336 ps at SS). repair_design leaves nets under case analysis alone, so
+# the case on scan_en and test_mode is lifted while it runs, then restored as
+# the functional SDC sets it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 detailed_placement
 step "$copied clock gates copied $copies times, each copy at its part of the registers within $::env(CLOCK_GATE_SPAN) um"

@@ -185,8 +185,15 @@ foreach net $long_nets {
 step "[llength $long_nets] clock nets over the slew limit, $repeaters repeaters halfway to their loads"
 
 # Repair slew and capacitance, setup, then hold at the fast corner
+# repair_design leaves nets under case analysis alone, and the tree stage's
+# clock gate copies share the original gates' test enable: 797 of r14's 973
+# slew violators at SS were those SE pins (worst 2,336 ps). The case on
+# scan_en and test_mode is lifted while repair_design buffers their nets,
+# then restored as the functional SDC sets it.
 report_clock_network eco_upsized
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)

@@ -54,7 +54,12 @@ proc repair_round {name} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   if {$name eq "repair_design"} {
+    # The case on scan_en and test_mode is lifted while repair_design
+    # buffers their nets (the tree stage's gate copies load them), then
+    # restored as the functional SDC sets it.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
   } else {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
     unset_dont_use [get_lib_cells {*/HB*}]

@@ -104,14 +104,22 @@ LAYER_ADJUST  := M2 0.45 M3 0.35 M4 0.20 M5 0.10 M6 0.10 M7 0.10
 # Gcells over capacity that global routing may leave to the detailed router
 # after a repair (run r6 left two, each one track over).
 GRT_OVERFLOW_LIMIT := 20
-# Nets that the ECO stage routes again: all, or touched (those on new,
-# resized or moved cells). A full route of the repaired placement took more
+# Nets that the ECO stage routes again: all, touched (those on new, resized
+# or moved cells) or none. A full route of the repaired placement took more
 # than a working session and converged slowly (runs r11 and r12), and a route
 # continued in a new session finds violations again on wires that the
-# earlier session had left clean (r12). The incremental route stopped on
-# pins without an access point in run r10; such a stop now clears that
-# cell's nets and routes again.
-ECO_ROUTE := touched
+# earlier session had left clean (r12). The touched route of r15 found
+# 14,940 violations after its first pass, most of them M1 and M2 spacing to
+# the rails at wires that the base route had left clean, and stopped twice on
+# pins without an access point, an hour a restart. With none the stage swaps
+# threshold voltages only, which needs no routing: setup by repair_timing's
+# Vt swaps, hold by slower flavours on the short paths (ECO route stage);
+# clock and slew misses stay as routed.
+ECO_ROUTE := none
+# Hold swaps of the threshold-voltage ECO: the setup slack at the slow corner
+# that a swapped cell keeps (ps), and the rounds of swaps.
+ECO_VT_HOLD_SETUP_PS := 20
+ECO_VT_HOLD_ROUNDS := 4
 # Last detailed-routing pass of the ECO route stage. The router counts its
 # passes from 0, so 64 runs it to its end. A lower limit writes the database
 # with the violations left, and the clean stage then routes their nets

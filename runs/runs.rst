@@ -166,6 +166,16 @@ reports, without the macros.
      - 47,052, 7,809, 6,170, 361, 44, 23, 23, 3, then 1 to pass 64 (M2 spacing at a clock delay buffer net)
      - 93,454
      - not read
+   * - r16
+     - 7d9483d
+     - trial of the tree stage with the gate copies' test enable buffered again and the copies spread, on r9's placement, to global route (not routed in detail)
+     - -7.7 after the tree, -0.4 at global route
+     - -0.008 after the tree, -0.0004 at global route
+     - +12.0 ps (FF) at global route
+     - 0 (one gcell left to the detailed router after repair)
+     - not run
+     - 92,891 after the tree, 93,285 at global route
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

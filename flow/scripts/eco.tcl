@@ -17,6 +17,101 @@ foreach corner {slow fast} {
 report_parasitic_annotation
 report_stage eco_before
 
+# Threshold-voltage ECO
+# With ECO_ROUTE none the stage changes no placement and no wire. A cell
+# takes another threshold voltage of the same size and footprint, whose
+# layout differs only in its implant layers, so the route stays as routed.
+# Setup is repaired by repair_timing's Vt swaps alone. Hold, clock and
+# slew misses need cells or wires and stay as routed.
+#
+# In this session the global router follows every swap and routes the
+# swapped cells' nets again, which takes their detailed wires (r15's first
+# Vt runs: 201 nets without a wire with its incremental route ended, 88
+# without). The swaps found here are therefore applied to a fresh copy of
+# the route database, which no router follows, and that copy is written.
+if {$::env(ECO_ROUTE) eq "none"} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  # The hold buffers have no other flavour, and the resizer's Vt swap took
+  # them for buffers of another kind (HB4xp67_R to BUFx4_SL), which were then
+  # left out with the paths still failing (r15: -23.0 ps). Held untouched,
+  # the repair swaps the other cells of those paths instead.
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr hold_buffers
+    }
+  }
+  step "$hold_buffers hold buffers held untouched"
+  # The global router crashes on a swap when it has not been started.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap -skip_last_gasp
+
+  # Keep the swaps that change the threshold voltage only
+  # The resizer's Vt swap may take a cell of another kind with the same
+  # function (seen: hold buffers HB4xp67_R to BUFx4_SL), whose layout
+  # differs; those are left out.
+  set swaps {}
+  set left_out 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "the threshold-voltage repair added $name"
+    }
+    set master [dict get $before $name]
+    set now [[$inst getMaster] getName]
+    if {$now eq $master} continue
+    if {[regsub {_(SL|R|L)$} $master {}] ne [regsub {_(SL|R|L)$} $now {}]} {
+      step "$name: $master to $now left out (not a threshold-voltage swap)"
+      incr left_out
+      continue
+    }
+    lappend swaps [list $name $master $now]
+  }
+  step "[llength $swaps] threshold-voltage swaps kept, $left_out other swaps left out"
+  report_stage eco_vt_setup
+
+  # Apply the swaps to a fresh copy of the route database
+  set fresh [odb::dbDatabase_create]
+  odb::read_db $fresh $::env(BUILD_DIR)/5_2_route.odb
+  set fresh_block [[$fresh getChip] getBlock]
+  proc nets_without_wire {block} {
+    set count 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr count
+      }
+    }
+    return $count
+  }
+  set open_before [nets_without_wire $fresh_block]
+  set channel [open $report_dir/eco_vt_swaps.txt w]
+  puts $channel "# instance from to (threshold-voltage ECO, ECO stage)"
+  foreach swap $swaps {
+    lassign $swap name master now
+    set inst [$fresh_block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "the route database has no $name of $master"
+    }
+    set target [$fresh findMaster $now]
+    if {$target eq "NULL"} {
+      error "no master $now in the route database"
+    }
+    $inst swapMaster $target
+    puts $channel "$name $master $now"
+  }
+  close $channel
+  if {[nets_without_wire $fresh_block] != $open_before} {
+    error "the swaps left nets without a wire in the route database"
+  }
+  odb::write_db $fresh $::env(BUILD_DIR)/5_3_eco_placed.odb
+  step "[llength $swaps] swaps written to 5_3_eco_placed.odb ($open_before nets without a wire, as routed)"
+  exit
+}
+
 # Record every cell and lock it
 # Only new and resized cells may then move in legalization.
 set original [dict create]
@@ -256,7 +351,7 @@ if {$::env(ECO_ROUTE) eq "all"} {
     }
   }
 } else {
-  error "ECO_ROUTE is $::env(ECO_ROUTE), not all or touched"
+  error "ECO_ROUTE is $::env(ECO_ROUTE), not all, touched or none"
 }
 step "[llength $changed] cells changed, [dict size $touched] nets touched, $cleared wires cleared (ECO_ROUTE $::env(ECO_ROUTE))"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt

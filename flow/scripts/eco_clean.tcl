@@ -8,6 +8,13 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLO
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
+# A threshold-voltage ECO (ECO_ROUTE none) changed no wire: nothing to route.
+if {$::env(ECO_ROUTE) eq "none"} {
+  step "ECO_ROUTE none: no net to route, 5_4_eco_route.odb written as 5_5_eco_clean.odb"
+  write_db $::env(BUILD_DIR)/5_5_eco_clean.odb
+  exit
+}
+
 proc count_violations {file} {
   if {![file exists $file]} {
     error "the router wrote no violation report $file"

@@ -166,6 +166,16 @@ reports, without the macros.
      - 47,052, 7,809, 6,170, 361, 44, 23, 23, 3, then 1 to pass 64 (M2 spacing at a clock delay buffer net)
      - 93,454
      - not read
+   * - r15
+     - 7d9483d
+     - ECO of r14's route: touched nets routed again (stopped after 2 h 20 min: 14,940 then 10,584 violations, two DRT-1231 stops), then the threshold-voltage ECO (37 setup swaps, 16 hold swaps, no wire changed), final, GDS and whole sign-off (SIGNOFF FAIL: clocks and electrical open)
+     - -31.3 on the route's SPEF, +5.0 after the ECO (sign-off)
+     - -0.46 on the route's SPEF, 0 after the ECO
+     - +0.7 ps (FF) after the ECO (sign-off)
+     - 0
+     - sign-off routing, drc and lvs pass; one M2 spacing left by the router
+     - 93,454
+     - 16,444 (sign-off cell area)
    * - r16
      - 7d9483d
      - trial of the tree stage with the gate copies' test enable buffered again and the copies spread, on r9's placement, to global route (not routed in detail)

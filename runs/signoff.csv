@@ -4,16 +4,16 @@ ogm,bench_cycles,6288
 ogm,bench_fields_per_kcycle,1000
 ogm,bench_idle_completion_cycles,17
 ogm,bench_repeated_fields_per_kcycle,476
-ogm,cell_area_um2,16125.4
+ogm,cell_area_um2,16444.3
 ogm,core_area_um2,42723.8
 ogm,die_area_um2,44565.8
 ogm,excepted_endpoints,568
 ogm,exceptions,17
-ogm,hold_slack_ns,-0.017263
+ogm,hold_slack_ns,0.000689
 ogm,max_delays_ns,6.25
 ogm,period_ns,1.25
-ogm,power_mw,61.5163
-ogm,setup_slack_ns,-0.06662
+ogm,power_mw,63.6414
+ogm,setup_slack_ns,0.004991
 ogm,synth_cells,79121
-ogm,timed_endpoints,96703
-ogm,wire_length_um,1.25384e+06
+ogm,timed_endpoints,97711
+ogm,wire_length_um,1.18861e+06

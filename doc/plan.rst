@@ -508,6 +508,35 @@ therefore split in three stages, each writing its database:
   so a route continued in a new session costs several passes of the
   router, not one.
 
+In run r15 the touched route of an ECO on r14's route (166 cells
+changed, 298 nets touched) found 14,940 violations after its first pass and
+10,584 after its second, most of them M1 and M2 spacing that names a
+supply net, and stopped twice on a pin without an access point, each stop
+costing the hour of passes before it; it could not end in a session. The
+ECO stage's default is therefore a threshold-voltage ECO
+(``ECO_ROUTE := none``), which changes no wire:
+
+- ``eco`` runs repair_timing with Vt swaps only, on the route's SPEF read
+  per corner, with the hold buffers held untouched (the resizer otherwise
+  takes HB4xp67_R for BUFx4_SL, a cell of another layout). Inside that
+  session the global router follows each swap and routes the swapped
+  cells' nets again, which takes their detailed wires, so the swaps are
+  applied to a fresh copy of the route database and that copy is written;
+  the stage fails if any net has lost its wire.
+- ``eco_route`` swaps one cell of each failing hold path at the fast
+  corner to the next slower flavour (SLVT, LVT, RVT: names ending in
+  ``_SL``, ``_L``, ``_R``), the one with the most setup slack at the slow
+  corner if it keeps at least ``ECO_VT_HOLD_SETUP_PS``; the launching
+  register counts among the candidates. OpenSTA drops the parasitics of a
+  swapped cell's nets, so the SPEF is read again before the swaps are
+  judged.
+- ``eco_clean`` has nothing to route.
+
+Cells of one size in the three flavours share their layout apart from the
+implant layers, so the route and its extraction stay valid. Such an ECO
+cannot add a buffer or shorten a wire, so slew and clock misses stay as
+routed.
+
 The router's memory grows through its first pass roughly in step with
 the area routed (13.7 GB at 10% and 23.0 GB at 20% on 10 threads) and holds
 36 to 43 GB after it. In the router's source, each finished worker keeps

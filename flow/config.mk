@@ -120,6 +120,9 @@ ECO_ROUTE := none
 # that a swapped cell keeps (ps), and the rounds of swaps.
 ECO_VT_HOLD_SETUP_PS := 20
 ECO_VT_HOLD_ROUNDS := 4
+# 1: the threshold-voltage ECO swaps clock drivers over the slew limit to
+# SLVT before it repairs setup.
+ECO_VT_CLOCK := 0
 # Last detailed-routing pass of the ECO route stage. The router counts its
 # passes from 0, so 64 runs it to its end. A lower limit writes the database
 # with the violations left, and the clean stage then routes their nets

@@ -186,6 +186,16 @@ reports, without the macros.
      - not run
      - 92,891 after the tree, 93,285 at global route
      - not read
+   * - r17
+     - 7d9483d
+     - trial: r15's threshold-voltage ECO with 22 clock drivers over the slew limit swapped to SLVT, final, GDS, whole sign-off (not recorded): SIGNOFF OPEN, clocks and electrical open
+     - +5.0 (sign-off)
+     - 0
+     - +1.3 ps (FF, sign-off)
+     - 0
+     - sign-off routing, drc and lvs pass
+     - 93,454
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

@@ -46,6 +46,46 @@ if {$::env(ECO_ROUTE) eq "none"} {
     }
   }
   step "$hold_buffers hold buffers held untouched"
+
+  # Clock drivers over the slew limit take the fastest flavour
+  # With ECO_VT_CLOCK 1, each buffer or gate that drives a clock net whose
+  # slowest load sees more than the clock slew limit at the slow corner is
+  # swapped to SLVT, which drives harder in the same layout. The clock
+  # nets' parasitics, which OpenSTA drops on a swap, are read again before
+  # the setup repair.
+  set clock_swaps 0
+  if {$::env(ECO_VT_CLOCK)} {
+    set drivers {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set slew 0.0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+          set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+      }
+      if {$driver eq "" || $slew <= $::env(CLOCK_SLEW_LIMIT_PS)} continue
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$driver getMaster] getName] -> stem]} continue
+      if {[[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
+      lappend drivers [list $driver ${stem}SL]
+    }
+    foreach entry $drivers {
+      lassign $entry driver target
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$target] 0]
+      incr clock_swaps
+    }
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+    }
+    report_clock_network eco_vt_clock
+  }
+  step "$clock_swaps clock drivers swapped to SLVT"
   # The global router crashes on a swap when it has not been started.
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap -skip_last_gasp

@@ -6,7 +6,7 @@ Trial run r17 repeats r15's threshold-voltage ECO on the same route
 ``ECO_VT_CLOCK=1`` on make's command line: before the setup repair, each
 buffer or gate that drives a clock net whose slowest load sees more than
 60 ps at SS is swapped to its SLVT flavour (same layout), and the route's
-SPEF is read again. Flow of the commit that adds the option (after
+SPEF is read again. Flow of 6541527, the commit that adds the option (after
 a3d7393); the committed default stays 0, so r15 remains the recorded run.
 
 ECO
@@ -14,7 +14,7 @@ ECO
 
 .. code-block:: text
 
-   clock drivers swapped to SLVT     22 (17 BUFx L->SL and R->SL, 5 ICGx R->SL)
+   clock drivers swapped to SLVT     22 buffers and clock gates
    setup swaps kept                  39 (62 swaps in all with the clock ones)
    clock at SS before / after        91.7 / 88.1 ps, 71 / 32 pins over 60 ps,
                                      skew 156.4 / 141.7 ps, latency max 558.6 / 543.9 ps

@@ -171,7 +171,8 @@ revision.
 The base's sign-off holds it to the base budgets, and the ECO revision's
 sign-off to its own. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and
 outputs drive 4 fF in both. The registers are those that the timer finds
-on the port paths of the routed database of run r8.
+on the port paths of the routed database of run r8 (the RTL is the same
+since 7d9483d).
 
 Pin order
 ---------
@@ -220,12 +221,14 @@ use a setup uncertainty of 3% of each period (37.5 ps on ``core_clk``,
 300 ps on ``ring_clk``) and a hold uncertainty of 8 ps, so the jitter of
 your clock sources must fit in those figures. The clock insertion delay of
 each clock is in the timing model. Balance it against the neighbours' flops
-on each interface. On the r8 layout the port registers of ``core_clk`` see
-a mean insertion delay of 494.8 ps at SS and those of ``ring_clk``
-105.4 ps, from the project's port skew script on the views of the ECO stage
-trial of run r8. The ECO revision keeps the clock tree of its base, so its
-insertion delays are those of the base up to the wiring that the router
-moves.
+on each interface. On the layout of run r18 the port registers of
+``core_clk`` see a mean insertion delay of 448.2 ps at SS (2,287 registers,
+late arrivals) and those of ``ring_clk`` 102.7 ps (34 registers), from the
+project's port skew script on its final views; each lies within 52.1 ps of
+its clock's mean. Sign-off's mean over all registers of ``core_clk``, from
+which the port budgets count, is 428.6 ps at SS. The ECO revision keeps the
+clock tree of its base, so its insertion delays are those of the base up to
+the wiring that the router moves.
 
 Both clocks must run while their resets are asserted, because every flop
 but the reset synchronizers is reset synchronously.
@@ -465,8 +468,8 @@ grid down to the M7 straps must fit in what remains of the chip's limit.
 
 For the analysis a feed point is taken every 43.2 um along each M7 strap,
 as M8 rails at that pitch would give, and every SRAM counts 1.5 mW at full
-rate. On the r8 layout the sign-off run measured 60.7 mW and a drop of
-1.21% (8.5 mV). If your M8 rails land at another pitch,
+rate. On the layout of run r18 the sign-off run measured 63.7 mW and a drop
+of 1.22% (8.55 mV) on VDD. If your M8 rails land at another pitch,
 the block's drop changes and must be measured again.
 
 Estimates
@@ -522,12 +525,13 @@ in ``build/ogm_eco``, from the base's routed database.
    * - ECO script (ECO revision only)
      - ``ogm_eco.tcl``
 
-The view sessions ran once, on r9's final database (``make do-views
-BUILD_DIR=build/ogm_r9``): 2,215 pins in the pin order, and at the smallest
-load the clock-to-output of ``axi_wdata[0]`` reads 684.3 ps in the slow
-model and 415.6 ps in the fast one.
+The view sessions last ran on r18's final database (``make do-views
+BUILD_DIR=build/ogm_r18``): 2,215 pins in the pin order, and at the
+smallest load the clock-to-output (rise) of ``axi_wdata[0]`` reads 545.0 ps
+in the slow model and 322.3 ps in the fast one (r9's views: 684.3 and
+415.6 ps). The views were not read back into another tool.
 
-Neither revision is signed off yet. The figures above come from run r8,
-whose layout still has router violations, and from a trial of the ECO
-script on that layout. The ECO revision's own sign-off figures come from
-``make revision_signoff`` once the base is closed.
+Neither revision is signed off. The base's figures above come from run r18,
+which leaves the clock slew at 19 clock pins and the slew at the clock-gate
+copies' test enable open. The ECO revision has not been routed on a closed
+base; its own sign-off figures come from ``make revision_signoff``.

@@ -537,6 +537,33 @@ implant layers, so the route and its extraction stay valid. Such an ECO
 cannot add a buffer or shorten a wire, so slew and clock misses stay as
 routed.
 
+Two clock steps come before the setup repair in ``eco``, each a swap to
+SLVT of cells on clock paths (``ECO_VT_CLOCK`` and ``ECO_VT_PORT_SKEW``,
+both on by default):
+
+- every buffer or gate that drives a clock net whose slowest load is over
+  the clock slew limit at the slow corner (22 drivers on r14's route);
+- for port skew, the port registers are found as the project's port skew
+  script finds them (the ends of the timing paths from and to the data
+  ports), with the scan ports added, since sign-off counts a chain's first
+  and last registers among them (r17's latest port register heads a chain
+  from ``scan_in``). A register is late when its clock latency at the
+  slow corner, midway between early and late, exceeds the mean over all
+  registers of its clock by more than ``PORT_SKEW_LIMIT_PS`` less
+  ``ECO_PORT_SKEW_MARGIN_PS``, which is how the SDC's port budgets count
+  from the mean (the ``clock_arrival`` procedures that the SDC sources), or
+  when its late arrival exceeds the mean over the port registers by as
+  much, which is how the project's port skew script counts. Each late
+  register's lowest clock cell that is not SLVT yet, within
+  ``ECO_PORT_SKEW_DEPTH`` levels, is swapped, and the SPEF is read again;
+  up to ``ECO_PORT_SKEW_ROUNDS`` rounds. A faster leaf moves every register
+  on it, port register or not, so the setup repair and the hold swaps that
+  follow time the result.
+
+Registers that are early by more than the bar would need a slower clock
+cell, which this step does not make: none was early by more than 25 ps on
+r14's route.
+
 The router's memory grows through its first pass roughly in step with
 the area routed (13.7 GB at 10% and 23.0 GB at 20% on 10 threads) and holds
 36 to 43 GB after it. In the router's source, each finished worker keeps

@@ -121,8 +121,18 @@ ECO_ROUTE := none
 ECO_VT_HOLD_SETUP_PS := 20
 ECO_VT_HOLD_ROUNDS := 4
 # 1: the threshold-voltage ECO swaps clock drivers over the slew limit to
-# SLVT before it repairs setup.
-ECO_VT_CLOCK := 0
+# SLVT before it repairs setup (trial r17: port skew 71.1 -> 68.5 ps SS).
+ECO_VT_CLOCK := 1
+# 1: it also swaps the clock cells of port registers later than the mean by
+# more than PORT_SKEW_LIMIT_PS less ECO_PORT_SKEW_MARGIN_PS to SLVT, the
+# lowest cell of each such register's clock path (within ECO_PORT_SKEW_DEPTH
+# levels) first, for up to ECO_PORT_SKEW_ROUNDS rounds.
+ECO_VT_PORT_SKEW := 1
+# Port skew limit, 5% of the 1.25 ns period, as in the checks
+PORT_SKEW_LIMIT_PS := 62.5
+ECO_PORT_SKEW_MARGIN_PS := 20
+ECO_PORT_SKEW_DEPTH := 3
+ECO_PORT_SKEW_ROUNDS := 4
 # Last detailed-routing pass of the ECO route stage. The router counts its
 # passes from 0, so 64 runs it to its end. A lower limit writes the database
 # with the violations left, and the clean stage then routes their nets

@@ -86,6 +86,165 @@ if {$::env(ECO_ROUTE) eq "none"} {
     report_clock_network eco_vt_clock
   }
   step "$clock_swaps clock drivers swapped to SLVT"
+
+  # Late port registers take faster clock drivers
+  # With ECO_VT_PORT_SKEW 1, each port register whose clock arrives later
+  # than its clock's mean over the port registers plus the port skew limit
+  # less ECO_PORT_SKEW_MARGIN_PS (slow corner) gets the lowest cell of its
+  # clock path that is not SLVT yet (within ECO_PORT_SKEW_DEPTH levels of
+  # the register) swapped to SLVT, which drives harder in the same layout.
+  # Lateness is judged by the two measures named in the loop below.
+  # The port registers are the registers at the ends of the timing paths
+  # from or to the data and scan ports below, found as the project's port
+  # skew script finds them. Each round reads the parasitics
+  # again, since OpenSTA drops them on a swap. Early registers are left as
+  # they are: none was early by more than 25 ps in r15 or r17.
+  set port_swaps 0
+  if {$::env(ECO_VT_PORT_SKEW)} {
+    # Sign-off counts the scan chains' first and last registers too (r17:
+    # its latest port register, u_combine/g_line[2].store[163]_reg, heads a
+    # chain from scan_in), so the scan ports are in.
+    set prefixes {fld_ ring_in_ ring_out_ axi_ cpl_ chk_ pt_ scan_in scan_out}
+    set port_cells {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+      set port_name [get_name $port]
+      set data 0
+      foreach prefix $prefixes {
+        if {[string match ${prefix}* $port_name]} {
+          set data 1
+        }
+      }
+      if {!$data} continue
+      if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set side endpoint
+      } else {
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
+        set side startpoint
+      }
+      foreach path $paths {
+        set pin [get_property $path $side]
+        if {[get_property $pin is_port]} continue
+        lappend port_cells [get_name [get_cells -of_objects $pin]]
+      }
+    }
+    set port_clock_pins {}
+    foreach name [lsort -unique $port_cells] {
+      set cell [get_cells $name]
+      set ref [get_property $cell ref_name]
+      if {[string match ICG* $ref] || ![string match *DFF* $ref] && ![string match SDF* $ref]} continue
+      set pin [get_pins -quiet $name/CLK]
+      if {[llength $pin]} {
+        lappend port_clock_pins $pin
+      }
+    }
+    if {![llength $port_clock_pins]} {
+      error "no port register found for the port skew swaps"
+    }
+    # The clock path of a register's clock pin, lowest driver first
+    proc clock_path_cells {pin depth} {
+      set cells {}
+      for {set level 0} {$level < $depth} {incr level} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} break
+        set driver ""
+        foreach net_pin [get_pins -quiet -of_objects $net] {
+          if {[get_property $net_pin direction] eq "output"} {
+            set driver $net_pin
+          }
+        }
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        set ref [get_property $cell ref_name]
+        if {[string match ICG* $ref]} {
+          set pin [get_pins [get_name $cell]/CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $ref]} {
+          set pin [get_pins [get_name $cell]/A]
+        } else {
+          break
+        }
+        lappend cells [get_name $cell]
+      }
+      return $cells
+    }
+    set limit [expr {$::env(PORT_SKEW_LIMIT_PS) - $::env(ECO_PORT_SKEW_MARGIN_PS)}]
+    set port_names [dict create]
+    foreach pin $port_clock_pins {
+      dict set port_names [get_full_name $pin] 1
+    }
+    for {set round 1} {$round <= $::env(ECO_PORT_SKEW_ROUNDS)} {incr round} {
+      # Two measures, each at the slow corner: the clock latency midway
+      # between early and late against the mean over all the clock's
+      # registers, as the SDC's port budgets count it (the clock_arrival
+      # procedures that the SDC sources), and the late arrival against the
+      # mean over the port registers, as the project's port skew script
+      # counts it. A register late by either is taken.
+      set late_pins [dict create]
+      set by_clock [dict create]
+      foreach pin $port_clock_pins {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        dict lappend by_clock [get_name [lindex $clocks 0]] [list $pin [get_property $pin arrival_max_rise]]
+      }
+      dict for {clock entries} $by_clock {
+        set sum 0.0
+        foreach entry $entries {
+          set sum [expr {$sum + [lindex $entry 1]}]
+        }
+        set mean [expr {$sum / [llength $entries]}]
+        set worst 0.0
+        foreach entry $entries {
+          lassign $entry pin arrival
+          set worst [expr {max($worst, $arrival - $mean)}]
+          if {$arrival - $mean > $limit} {
+            dict set late_pins [get_full_name $pin] $pin
+          }
+        }
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict exists $means slow]} {
+          error "no slow-corner mean clock arrival for $clock"
+        }
+        set all_mean [expr {[dict get $means slow] * 1e12}]
+        set worst_all 0.0
+        dict for {pin corners} $pins {
+          set pin_name [get_full_name $pin]
+          if {![dict exists $port_names $pin_name] || ![dict exists $corners slow]} continue
+          set deviation [expr {[dict get $corners slow] * 1e12 - $all_mean}]
+          set worst_all [expr {max($worst_all, $deviation)}]
+          if {$deviation > $limit} {
+            dict set late_pins $pin_name [get_pins $pin_name]
+          }
+        }
+        step [format "port skew round %d: %s %d port registers, latest %.1f ps after their late mean %.1f ps, %.1f ps after the mean %.1f ps of all registers" \
+          $round $clock [llength $entries] $worst $mean $worst_all $all_mean]
+      }
+      set targets {}
+      dict for {pin_name pin} $late_pins {
+        foreach cell [clock_path_cells $pin $::env(ECO_PORT_SKEW_DEPTH)] {
+          set ref [get_property [get_cells $cell] ref_name]
+          if {[string match *_SL $ref]} continue
+          if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $ref -> stem] && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+            lappend targets [list $cell ${stem}SL]
+          }
+          break
+        }
+      }
+      set late [dict size $late_pins]
+      set targets [lsort -unique $targets]
+      step "port skew round $round: $late registers later than [format %.1f $limit] ps after their mean, [llength $targets] clock cells to SLVT"
+      if {![llength $targets]} break
+      foreach entry $targets {
+        lassign $entry cell target
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$target] 0]
+        incr port_swaps
+      }
+      foreach corner {slow fast} {
+        read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+      }
+    }
+    report_clock_network eco_vt_port
+  }
+  step "$port_swaps clock cells swapped to SLVT for port skew"
   # The global router crashes on a swap when it has not been started.
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap -skip_last_gasp

@@ -427,6 +427,30 @@ clock skew fell from 274.4 to 151.4 ps and the clock pins over 60 ps from
 294 to 98. The 64 copies of each part still stand at one centre, so the
 densest 10 x 10 um tiles hold about 100 clock cells as before.
 
+The copies cost routing time: r14's route of r13's tree took 6 h 15 min
+to its end, against about 2 h 50 min to 3 violations for r9's tree, whose
+first three passes took half as long. Without copies (trial r20) the
+clock slew at global route is 114.9 ps with 394 pins over, against 96.5 ps
+with 93, so the copies stay and their crowding is thinned instead. Each
+split gate is set out on its own point of a lattice of
+``CLOCK_GATE_PITCH`` = 4 um, the free one nearest the centre of its
+registers, in the order of the gates' names. The tree builder moves clock
+gates toward their loads, which stacked them again, so after it each split
+gate goes back to its lattice point and its root buffer moves with it.
+On r9's placement (trial r21) the densest tile after the tree holds 71
+clock drivers instead of 90, 9 tiles hold 40 or more instead of 16, and at
+global route the clock slew (98.0 ps, 97 pins over), skew (122.0 ps) and
+timing (setup -2.7 ps, hold +0.4 ps) are r16's within a few ps; 37 SE
+pins of copies are over the slew limit (up to 388 ps) against r16's 5.
+What remains dense are the tree builder's leaf buffers, about 13 registers
+each, at the parts' centres (49 in one tile). A split gate can drive its
+loads itself when its tree ends in at most ``CLOCK_GATE_DIRECT_SINKS``
+loads (off by default): in trial r22 that removed 1,013 tree cells and
+left 2 tiles of 40 or more, but the register clock slew after the tree
+rose to 125.9 ps with 2,792 pins over, so it stays off. Whether the
+thinned tree routes faster has not been measured: none of r20 to r22 was
+routed in detail.
+
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the leaf net of the nearest register afterwards. Otherwise the tree
 builder gives the SRAMs a macro tree of their own that arrives well ahead of

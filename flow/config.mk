@@ -76,10 +76,14 @@ CLOCK_SPLIT_SPAN := 40
 # Half-perimeter within which one clock gate drives its registers; a gate
 # whose registers spread wider is copied (tree stage).
 CLOCK_GATE_SPAN := 80
-# Gates of split groups whose centres lie within CLOCK_GATE_STACK um of one
-# another are set out on a grid of CLOCK_GATE_PITCH um (tree stage).
-CLOCK_GATE_STACK := 10
+# Each gate of a split group stands on its own point of a lattice of
+# CLOCK_GATE_PITCH um, the free one nearest its registers' centre (tree stage).
 CLOCK_GATE_PITCH := 4
+# A split gate whose tree ends in at most CLOCK_GATE_DIRECT_SINKS loads
+# drives them itself, at the drive strength CLOCK_GATE_DIRECT_CELL; 0 keeps
+# the tree builder's buffers (tree stage).
+CLOCK_GATE_DIRECT_SINKS := 0
+CLOCK_GATE_DIRECT_CELL := ICGx4
 CLOCK_SPLIT_DEPTH := 1
 CTS_DELAY_BUFFER_DERATE := 1.0
 HOLD_BUFFER   := BUFx2_ASAP7_75t_R

@@ -196,6 +196,56 @@ reports, without the macros.
      - sign-off routing, drc and lvs pass
      - 93,454
      - not read
+   * - r18
+     - 7d9483d
+     - threshold-voltage ECO of r14's route with the clock drivers over the slew limit and the late port registers' clock cells to SLVT (73 setup-side swaps, 9 hold swaps), final, GDS, whole sign-off recorded (SIGNOFF FAIL on a stale port skew row, now removed; clocks open on clock slew, electrical open); own checks pass
+     - -31.3 on the route's SPEF, +5.0 after the ECO (sign-off)
+     - -0.46 on the route's SPEF, 0 after the ECO
+     - +1.3 ps (FF, sign-off)
+     - 0
+     - sign-off routing, drc and lvs pass
+     - 93,454
+     - 16,444 (sign-off cell area)
+   * - r19
+     - 7d9483d
+     - detailed route of r16's tree (build/ogm_r19), stopped after 12 minutes: its first pass ran at r14's pace (30% after 4 min 35 s, r14 5 min 01 s), which would not leave the ECO and sign-off inside the session
+     - not reached
+     - not reached
+     - not reached
+     - 0 (r16)
+     - not reached
+     - 93,285 (r16)
+     - not read
+   * - r20
+     - 7d9483d
+     - trial of r16's tree stage without gate copies (CLOCK_GATE_SPAN=1000) on r9's placement, to global route: clock crowding back to r9's, clock slew 114.9 ps with 394 pins over at SS (r16: 96.5, 93)
+     - -14.2 after the tree, -3.6 at global route
+     - -0.016 after the tree, -0.006 at global route
+     - -6.2 ps (FF) at global route
+     - 0 (one gcell left to the detailed router after repair)
+     - not run
+     - 90,889 after the tree, 91,563 at global route
+     - not read
+   * - r21
+     - 7d9483d
+     - trial of the tree stage with each split gate on its own point of a 4 um lattice, put back there after the tree builder, on r9's placement, to global route: densest clock tile 71 drivers (r16: 90), 9 tiles of 40 or more (16); clock slew 98.0 ps with 97 over, skew 122.0 ps
+     - -6.9 after the tree, -2.7 at global route
+     - -0.007 after the tree, -0.004 at global route
+     - +0.4 ps (FF) at global route
+     - 0
+     - not run
+     - 92,881 after the tree, 93,225 at global route
+     - not read
+   * - r22
+     - 7d9483d
+     - trial of r21's tree stage with split gates driving up to 16 loads themselves (ICGx4), tree stage only: 1,013 tree cells removed, 2 tiles of 40 or more, but clock slew 125.9 ps with 2,792 pins over; global route stopped at its start
+     - -7.3 after the tree
+     - -0.007 after the tree
+     - -16.1 ps (FF) after the tree
+     - not run
+     - not run
+     - 91,476 after the tree
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

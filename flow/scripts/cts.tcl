@@ -129,49 +129,45 @@ foreach inst [$block getInsts] {
 # Spread the gates that stand together
 # The side-band groups overlap, so the same part of every group has nearly
 # the same centre: r14 stacked the 64 groups' copies at each part's centre,
-# and its route's last violations lay between those copies' clock nets. Gates
-# of split groups within CLOCK_GATE_STACK um of one another (Manhattan, from
-# the first unassigned gate) are set out on a square grid of CLOCK_GATE_PITCH
-# about their mean, in the order of their names, so that each copy's tree
-# starts from a point of its own. A copy then stands at most half the grid's
-# side (about 14 um for 64 gates at 4 um) from the centre of its registers.
+# and its route's last violations lay between those copies' clock nets.
+# Setting each stack out on a grid of its own about its mean (r16) did not
+# thin them: stacks formed from different first gates had nearby means, their
+# grids overlapped, and 31 gates with their 32 root buffers still stood in one
+# 10 x 10 um tile. Each gate of a split group now takes the free point of one
+# lattice of CLOCK_GATE_PITCH um nearest to the centre of its registers, in
+# the order of the gates' names, so no two gates share a lattice cell. The
+# tree builder puts each gate's root buffer beside the gate, so those spread
+# with it.
 set dbu [$block getDbUnitsPerMicron]
-set pending [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $split_gates]
+set pitch [expr {$::env(CLOCK_GATE_PITCH) * $dbu}]
+set taken [dict create]
 set spread 0
-while {[llength $pending]} {
-  lassign [[lindex $pending 0] getLocation] x0 y0
-  set stack {}
-  set rest {}
-  foreach gate $pending {
-    lassign [$gate getLocation] x y
-    if {abs($x - $x0) + abs($y - $y0) <= $::env(CLOCK_GATE_STACK) * $dbu} {
-      lappend stack $gate
-    } else {
-      lappend rest $gate
+set furthest 0.0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $split_gates] {
+  lassign [$gate getLocation] x y
+  set gx [expr {int(round($x / double($pitch)))}]
+  set gy [expr {int(round($y / double($pitch)))}]
+  set best ""
+  for {set ring 0} {$best eq ""} {incr ring} {
+    set best_distance 1e18
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring || [dict exists $taken [expr {$gx + $dx}],[expr {$gy + $dy}]]} continue
+        set distance [expr {hypot(($gx + $dx) * $pitch - $x, ($gy + $dy) * $pitch - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
+        }
+      }
     }
   }
-  set pending $rest
-  if {[llength $stack] < 2} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach gate $stack {
-    lassign [$gate getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set n [llength $stack]
-  set side [expr {int(ceil(sqrt($n)))}]
-  set pitch [expr {$::env(CLOCK_GATE_PITCH) * $dbu}]
-  set x_start [expr {$sum_x / $n - ($side - 1) * $pitch / 2.0}]
-  set y_start [expr {$sum_y / $n - ($side - 1) * $pitch / 2.0}]
-  set i 0
-  foreach gate $stack {
-    $gate setLocation [expr {round($x_start + ($i % $side) * $pitch)}] [expr {round($y_start + ($i / $side) * $pitch)}]
-    incr i
-  }
-  incr spread $n
+  lassign $best bx by
+  dict set taken $bx,$by 1
+  $gate setLocation [expr {$bx * $pitch}] [expr {$by * $pitch}]
+  set furthest [expr {max($furthest, $best_distance / $dbu)}]
+  incr spread
 }
-step "$spread clock gates spread on grids of $::env(CLOCK_GATE_PITCH) um"
+step [format "%d clock gates set out on a lattice of %s um, at most %.1f um from their registers' centre" $spread $::env(CLOCK_GATE_PITCH) $furthest]
 
 # Buffer the test enable again
 # The copies share the original gates' test enable, whose buffer tree was
@@ -186,6 +182,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 detailed_placement
 step "$copied clock gates copied $copies times, each copy at its part of the registers within $::env(CLOCK_GATE_SPAN) um"
+set lattice_at [dict create]
+foreach gate $split_gates {
+  dict set lattice_at [$gate getName] [$gate getLocation]
+}
 
 # Find a clock net that drives clock buffers or gates
 # The tree builder's dummy loads drive nothing and do not count.
@@ -228,6 +228,111 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets \
   -delay_buffer_derate $::env(CTS_DELAY_BUFFER_DERATE)
+
+# Put the split gates back where they were set out
+# The tree builder moves each clock gate toward its loads: in trial r21 it
+# took g_side[12]'s first gate from (120.0, 27.8) to (124.0, 22.9) um and
+# stacked the first gates again as in r16. Each split gate goes back to its
+# legalized lattice point, and its root buffer, the one load that the tree
+# builder gave it, moves by the same offset; the legalization after the
+# tree's repairs places both.
+set restored 0
+dict for {name point} $lattice_at {
+  set gate [$block findInst $name]
+  lassign [$gate getLocation] x y
+  lassign $point px py
+  $gate setLocation $px $py
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    set buffer [lindex $loads 0]
+    lassign [$buffer getLocation] bx by
+    $buffer setLocation [expr {$bx + $px - $x}] [expr {$by + $py - $y}]
+  }
+  incr restored
+}
+step "$restored split clock gates put back on their lattice points after the tree builder"
+
+# Let each split gate drive its registers itself
+# Under each part of a split group the tree builder put a root buffer with
+# two leaf buffers for about 13 registers (r16, r21); the leaf buffers of the
+# 64 groups' parts stand at the same few centres, 49 of them in one
+# 10 x 10 um tile in r21. Where a split gate's tree ends in at most
+# CLOCK_GATE_DIRECT_SINKS loads, its buffers (and any dummy load) are
+# removed, the loads hang on the gate's own net, and the gate takes the
+# drive strength CLOCK_GATE_DIRECT_CELL of its flavour. A net that is then
+# over the slew limit is halved by the split below.
+set collapsed 0
+set removed 0
+if {$::env(CLOCK_GATE_DIRECT_SINKS) > 0} {
+  dict for {name point} $lattice_at {
+    set gate [$block findInst $name]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set buffers {}
+    set sinks {}
+    set frontier [list $gate_net]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          set output ""
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal]} {
+              set output [$other getNet]
+            }
+          }
+          lappend buffers $inst
+          if {$output ne "NULL" && $output ne ""} {
+            if {[regexp {^INV} [[$inst getMaster] getName]] && [llength [$output getITerms]] > 1} {
+              error "$name: an inverter drives loads in its tree"
+            }
+            lappend frontier $output
+          }
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    if {![llength $buffers] || [llength $sinks] > $::env(CLOCK_GATE_DIRECT_SINKS)} continue
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $gate_net} {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+    }
+    foreach inst $buffers {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne $gate_net && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+    }
+    regexp {^ICG[^_]*(_ASAP7_75t_.*)$} [[$gate getMaster] getName] -> flavour
+    set master [[ord::get_db] findMaster $::env(CLOCK_GATE_DIRECT_CELL)$flavour]
+    if {$master eq "NULL"} {
+      error "no master $::env(CLOCK_GATE_DIRECT_CELL)$flavour"
+    }
+    $gate swapMaster $master
+    incr collapsed
+  }
+}
+step "$collapsed split clock gates drive their registers themselves, $removed tree cells removed"
 
 # Give registers on a trunk a leaf buffer of their own
 # The global router takes a clock net with a register on it for a leaf and

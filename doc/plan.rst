@@ -447,9 +447,11 @@ each, at the parts' centres (49 in one tile). A split gate can drive its
 loads itself when its tree ends in at most ``CLOCK_GATE_DIRECT_SINKS``
 loads (off by default): in trial r22 that removed 1,013 tree cells and
 left 2 tiles of 40 or more, but the register clock slew after the tree
-rose to 125.9 ps with 2,792 pins over, so it stays off. Whether the
-thinned tree routes faster has not been measured: none of r20 to r22 was
-routed in detail.
+rose to 125.9 ps with 2,792 pins over, so it stays off. The route of
+r21's tree (r23) took 43, 67 and 58 minutes for its first three passes on
+10 threads, against 47, 81 and 78 for r13's tree and 41, 45 and 32 for
+r9's, so the lattice shortens the route but does not bring it to r9's; it
+was stopped in its fourth pass.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the leaf net of the nearest register afterwards. Otherwise the tree

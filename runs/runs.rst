@@ -246,6 +246,16 @@ reports, without the macros.
      - not run
      - 91,476 after the tree
      - not read
+   * - r23
+     - 7d9483d
+     - detailed route of r21's tree (split gates on a 4 um lattice), stopped in its fourth pass for want of session time: passes of 43:48, 66:39 and 58:06 (r14: 47:12, 81:28, 77:31; r9: 40:37, 45:01, 32:06)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (r21)
+     - 48,254, 7,346, 5,814 after passes 0 to 2
+     - 93,225 (r21)
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

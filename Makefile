@@ -25,10 +25,10 @@ export PLATFORM_DIR TECH_LEF SITE CELL_LEFS SLOW_LIBS DFF_LIB PRIMARY_TAG
 export MACROS MACRO_LEFS MACRO_LIBS CLOCK_PERIOD_PS DONT_USE ABC_DRIVER ABC_LOAD_FF KOGGE_STONE
 export CORE_UTIL ASPECT DIE_MARGIN TAP_CELL TAP_DISTANCE MACRO_HALO PIN_LAYERS_H PIN_LAYERS_V
 export PLACE_DENSITY MIN_LAYER MAX_LAYER SCAN_CHAINS
-export CLOCK_SLEW_LIMIT_PS CLOCK_SPLIT_SPAN CLOCK_GATE_SPAN CLOCK_GATE_PITCH CLOCK_GATE_DIRECT_SINKS CLOCK_GATE_DIRECT_CELL CLOCK_SPLIT_DEPTH VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_CLOCK_REPEATER CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT ECO_DRT_ITERS REVISION_DRT_ITERS ECO_ROUTE ECO_VT_HOLD_SETUP_PS ECO_VT_HOLD_ROUNDS ECO_VT_CLOCK ECO_VT_PORT_SKEW PORT_SKEW_LIMIT_PS ECO_PORT_SKEW_MARGIN_PS ECO_PORT_SKEW_DEPTH ECO_PORT_SKEW_ROUNDS FILL_CELLS
+export CLOCK_SLEW_LIMIT_PS CLOCK_SPLIT_SPAN CLOCK_GATE_SPAN CLOCK_GATE_PITCH CLOCK_GATE_DIRECT_SINKS CLOCK_GATE_DIRECT_CELL CLOCK_SPLIT_DEPTH VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_CLOCK_REPEATER CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT ECO_DRT_ITERS REVISION_DRT_ITERS ECO_ROUTE ECO_VT_HOLD_SETUP_PS ECO_VT_HOLD_ROUNDS ECO_VT_CLOCK ECO_VT_PORT_SKEW PORT_SKEW_LIMIT_PS ECO_PORT_SKEW_MARGIN_PS ECO_PORT_SKEW_DEPTH ECO_PORT_SKEW_ROUNDS TYP_LIBS ECO_METAL ECO_METAL_CLOCK_MARGIN_PS ECO_METAL_CLEAR_CELLS FILL_CELLS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: flow synth floorplan scan gp place cts grt route eco eco_route eco_clean final gds views check early ci latency signoff model clean FORCE
+.PHONY: flow synth floorplan scan gp place cts grt route eco eco_route eco_clean eco_metal eco_metal_route eco_metal2 eco_metal2_route final gds views check early ci latency signoff model clean FORCE
 
 flow: views
 
@@ -43,6 +43,10 @@ route:     $(BUILD_DIR)/5_2_route.odb
 eco:       $(BUILD_DIR)/5_3_eco_placed.odb
 eco_route: $(BUILD_DIR)/5_4_eco_route.odb
 eco_clean: $(BUILD_DIR)/5_5_eco_clean.odb
+eco_metal: $(BUILD_DIR)/5_6_eco_metal.odb
+eco_metal_route: $(BUILD_DIR)/5_7_eco_metal_route.odb
+eco_metal2: $(BUILD_DIR)/5_8_eco_metal2.odb
+eco_metal2_route: $(BUILD_DIR)/5_9_eco_metal2_route.odb
 final:     $(BUILD_DIR)/6_final.odb
 gds:       $(BUILD_DIR)/6_final.gds
 
@@ -98,7 +102,19 @@ $(STAMP_DIR)/eco_route.sig: $(BUILD_DIR)/5_3_eco_placed.odb FORCE
 $(STAMP_DIR)/eco_clean.sig: $(BUILD_DIR)/5_4_eco_route.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_clean.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_ROUTE))
 
-$(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_5_eco_clean.odb FORCE
+$(STAMP_DIR)/eco_metal.sig: $(BUILD_DIR)/5_5_eco_clean.odb FORCE
+	$(call signature,$< $(BUILD_DIR)/5_2_route.spef $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+
+$(STAMP_DIR)/eco_metal_route.sig: $(BUILD_DIR)/5_6_eco_metal.odb FORCE
+	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
+
+$(STAMP_DIR)/eco_metal2.sig: $(BUILD_DIR)/5_7_eco_metal_route.odb FORCE
+	$(call signature,$< $(BUILD_DIR)/5_7_eco_metal_route.spef $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+
+$(STAMP_DIR)/eco_metal2_route.sig: $(BUILD_DIR)/5_8_eco_metal2.odb FORCE
+	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
+
+$(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_9_eco_metal2_route.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/final.tcl $(SDC_FILES),$(FILL_CELLS))
 
 $(STAMP_DIR)/gds.sig: $(BUILD_DIR)/6_final.odb FORCE
@@ -157,6 +173,18 @@ $(BUILD_DIR)/5_4_eco_route.odb: $(STAMP_DIR)/eco_route.sig
 $(BUILD_DIR)/5_5_eco_clean.odb: $(STAMP_DIR)/eco_clean.sig
 	$(MAKE) do-eco-clean
 
+$(BUILD_DIR)/5_6_eco_metal.odb: $(STAMP_DIR)/eco_metal.sig
+	$(MAKE) do-eco-metal
+
+$(BUILD_DIR)/5_7_eco_metal_route.odb: $(STAMP_DIR)/eco_metal_route.sig
+	$(MAKE) do-eco-metal-route
+
+$(BUILD_DIR)/5_8_eco_metal2.odb: $(STAMP_DIR)/eco_metal2.sig
+	$(MAKE) do-eco-metal2
+
+$(BUILD_DIR)/5_9_eco_metal2_route.odb: $(STAMP_DIR)/eco_metal2_route.sig
+	$(MAKE) do-eco-metal2-route
+
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sig
 	$(MAKE) do-final
 	$(MAKE) do-clock-picture
@@ -164,7 +192,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sig
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sig
 	$(MAKE) do-gds
 
-.PHONY: do-cts do-grt do-congestion do-clock-picture do-route do-eco do-eco-route do-eco-clean do-final do-gds
+.PHONY: do-cts do-grt do-congestion do-clock-picture do-route do-eco do-eco-route do-eco-clean do-eco-metal do-eco-metal-route do-eco-metal2 do-eco-metal2-route do-final do-gds
 do-cts:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
@@ -197,6 +225,23 @@ do-eco-route:
 do-eco-clean:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/scripts/eco_clean.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco_clean.log
+
+# The metal ECO runs in two rounds, each a repair and a route.
+do-eco-metal:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	ECO_METAL_ROUND=1 $(OPENROAD) flow/scripts/eco_metal.tcl 2>&1 | tee $(LOG_DIR)/5_6_eco_metal.log
+
+do-eco-metal-route:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	ECO_METAL_ROUND=1 $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(LOG_DIR)/5_7_eco_metal_route.log
+
+do-eco-metal2:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	ECO_METAL_ROUND=2 $(OPENROAD) flow/scripts/eco_metal.tcl 2>&1 | tee $(LOG_DIR)/5_8_eco_metal2.log
+
+do-eco-metal2-route:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	ECO_METAL_ROUND=2 $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(LOG_DIR)/5_9_eco_metal2_route.log
 
 do-final:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -600,6 +600,56 @@ thread count is the only control. This is a reading of the source, not a
 measurement of where the memory goes. On this machine 10 threads leave
 about 5 GB.
 
+Metal ECO
+~~~~~~~~~
+
+A threshold-voltage ECO cannot add a buffer, so the clock pins over the
+clock slew limit and the test enable's slew stay as routed. Two stages after
+the ECO clean stage add those cells on the routed database:
+
+- ``eco_metal`` reads ``5_5_eco_clean.odb`` with the route's SPEF (the
+  threshold-voltage swaps change no wire) and loads the typical libraries as
+  a third corner, since the clock slew limit is judged at TT. Each clock net
+  whose slowest load is over the limit less ``ECO_METAL_CLOCK_MARGIN_PS`` at
+  TT is halved along its longer side, with a repeater
+  (``ECO_CLOCK_REPEATER``) halfway between the driver and each half's
+  centre. repair_design then runs with the case on ``scan_en`` and
+  ``test_mode`` lifted, followed by setup and hold repair at the ECO
+  margins. Every other cell is locked while the new and resized cells are
+  legalized, and only the nets on them lose their wires. The incremental
+  global route ends with ``-allow_congestion``, so that it reroutes no net
+  that merely passes a crowded gcell (without it, the router took the wires
+  of 201 nets for 37 swaps in r15); the stage counts the nets without a
+  wire afterwards and lists any that it did not touch.
+- ``eco_metal_route`` routes them. On a database with wires the router
+  runs its first three passes incrementally: a net that has its wires is
+  not routed again there, and the later passes repair what violations are
+  left as in any route. Before it routes, the stage takes the non-default
+  rule off every net (the tree's root nets carry double spacing), since a
+  router in a new session checks the kept wires of those nets against the
+  rule at their pin wires, which the first session's router did not (run
+  r25: 5,698 violations between rails and 1,191 root nets, far from any
+  changed cell; with the rule off, the route ended with no violation).
+  Their wires stay as routed. It
+  also clears the nets of the cells named in ``ECO_METAL_CLEAR_CELLS``,
+  whose pins stopped the router on r14's route in r15 and r25 (DRT-1231,
+  above), so that no restart costs the passes before it. The stage then
+  extracts and times the result.
+
+The two stages run twice (``ECO_METAL_ROUND`` 1 and 2; ``eco_metal2``,
+``eco_metal2_route``): round 2 starts from round 1's routed database on its
+own extraction and repairs what round 1's new wires left, since round 1
+judges its new nets on estimates (r25: 194 slew violators estimated, 345 on
+the extraction). The final stage reads round 2's database
+(``5_9_eco_metal2_route.odb``). ``ECO_METAL := 0`` passes the ECO clean
+stage's database through both rounds unchanged.
+
+The router's first pass still visits every worker of the die, so the
+route of a few hundred nets takes about 20 minutes on 10 threads (r25,
+round 1: 206 nets, no violation left) and its memory rises to about 40 GB.
+A reload of r14's finished route with nothing changed showed no violation
+over the first 20% of that pass (trial on 4 threads, stopped there).
+
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface
 specification states, and the chains do not toggle the output ports.

@@ -59,6 +59,8 @@ SCAN_CHAINS   := 16
 
 # Fast corner for hold repair
 FAST_LIBS     := $(strip $(call lib_set,FF))
+# Typical corner, at which the clock slew limit is judged (metal ECO stage)
+TYP_LIBS      := $(strip $(call lib_set,TT))
 
 # Clock tree
 # Leaf clusters of 20 sinks within 30 um on M3 keep a BUFx12 leaf under the
@@ -137,6 +139,17 @@ PORT_SKEW_LIMIT_PS := 62.5
 ECO_PORT_SKEW_MARGIN_PS := 20
 ECO_PORT_SKEW_DEPTH := 3
 ECO_PORT_SKEW_ROUNDS := 4
+# Metal ECO stage: 1 adds clock repeaters and slew buffers on the routed
+# database and routes their nets (see the plan, Metal ECO); 0 passes the ECO
+# clean stage's database on unchanged.
+ECO_METAL := 1
+# Metal ECO stage: a clock net whose slowest load sees more than the clock
+# slew limit less this margin at the typical corner gets repeaters (ps).
+ECO_METAL_CLOCK_MARGIN_PS := 10
+# Cells whose nets the metal ECO route clears before it starts: on r14's
+# route the router stopped on a pin of each without an access point
+# (DRT-1231), in r15 and in r25 (see the plan, Metal ECO).
+ECO_METAL_CLEAR_CELLS := u_alloc/ready_base[12]_reg u_stack/entry_addr[661]_reg
 # Last detailed-routing pass of the ECO route stage. The router counts its
 # passes from 0, so 64 runs it to its end. A lower limit writes the database
 # with the violations left, and the clean stage then routes their nets

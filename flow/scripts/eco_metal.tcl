@@ -1,0 +1,278 @@
+# Metal ECO on the routed database: buffers where threshold voltages cannot help
+#
+# The threshold-voltage ECO (ECO stage, ECO_ROUTE none) changes no wire, so
+# it leaves the misses that need a cell: clock pins over the clock slew
+# limit, and pins over the slew limit on nets that repair_design left alone
+# (the test enable under case analysis). This stage takes the database that
+# the ECO clean stage wrote, adds those cells, repairs setup and hold around
+# them, places only the new and resized cells, and clears the wires of the
+# nets on them (round ECO_METAL_ROUND). Every other net keeps its detailed wires, and the incremental
+# global route is ended with -allow_congestion, so that it takes no wire of a
+# net that passes a crowded gcell (without it, it cleared 201 nets' wires for
+# 37 swaps in r15). The metal ECO route stage then routes the cleared nets.
+#
+# The clock slew limit is judged at the typical corner, as sign-off judges
+# it, so this stage loads the typical libraries as a third corner.
+
+rename define_corners ::ogm_define_corners
+proc define_corners {args} {
+  ::ogm_define_corners {*}$args typ
+}
+source flow/scripts/load_corners.tcl
+rename define_corners {}
+rename ::ogm_define_corners define_corners
+foreach lib [concat $::env(TYP_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner typ $lib
+}
+
+# Rounds
+# Round 1 starts from the ECO clean stage's database on the route's SPEF;
+# round 2 from round 1's routed database on its own extraction, so that it
+# repairs what round 1's new wires left (see the plan, Metal ECO).
+set round $::env(ECO_METAL_ROUND)
+if {$round == 1} {
+  set input 5_5_eco_clean.odb
+  set input_spef 5_2_route.spef
+  set output 5_6_eco_metal.odb
+  set stage_name eco_metal
+} elseif {$round == 2} {
+  set input 5_7_eco_metal_route.odb
+  set input_spef 5_7_eco_metal_route.spef
+  set output 5_8_eco_metal2.odb
+  set stage_name eco_metal2
+} else {
+  error "ECO_METAL_ROUND is $round, not 1 or 2"
+}
+load_checkpoint $::env(BUILD_DIR)/$input
+load_propagated_constraints
+
+# With ECO_METAL 0 the stage changes nothing.
+if {!$::env(ECO_METAL)} {
+  step "ECO_METAL 0: $input written as $output"
+  write_db $::env(BUILD_DIR)/$output
+  exit
+}
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+# The threshold-voltage ECO changed no wire, so in round 1 the route's SPEF
+# holds.
+foreach corner {slow fast typ} {
+  read_spef -corner $corner $::env(BUILD_DIR)/$input_spef
+}
+report_stage ${stage_name}_before
+report_clock_network ${stage_name}_before
+
+# Nets without a detailed wire, supply nets and one-pin nets aside
+proc nets_without_wire {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set open_before [nets_without_wire $block]
+if {[llength $open_before]} {
+  error "[llength $open_before] nets have no wire in $input, for example [lindex $open_before 0]"
+}
+
+# Typical-corner slew of a pin, in ps
+# With one corner named, report_slews prints the pin's rise and fall slews
+# as min:max pairs ("PIN ^ 43.80:46.06 v 42.77:45.11") on its output,
+# which is caught as a string; the largest is taken.
+proc typ_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes typ -digits 2 $pin
+  set text [sta::redirect_string_end]
+  set pairs [regexp -all -inline {[-0-9.]+:[-0-9.]+} $text]
+  if {[llength $pairs] != 2} {
+    error "report_slews gave no rise and fall slews for [get_full_name $pin]:\n$text"
+  }
+  set slew 0.0
+  foreach pair $pairs {
+    foreach value [split $pair :] {
+      set slew [expr {max($slew, $value)}]
+    }
+  }
+  return $slew
+}
+
+# Record every cell and lock it
+# Only new and resized cells may then move in legalization.
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+
+# Clock nets over the limit at the typical corner
+# A clock net whose slowest load sees more than the clock slew limit less
+# ECO_METAL_CLOCK_MARGIN_PS at the typical corner is halved along its longer
+# side, each half driven by a repeater halfway between the driver and the
+# half's centre, so that each wire is about half as long and its RC a
+# quarter. Candidates are read first at the slow corner, where slews are
+# larger, so that report_slews runs on few pins.
+set target [expr {$::env(CLOCK_SLEW_LIMIT_PS) - $::env(ECO_METAL_CLOCK_MARGIN_PS)}]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin] || [get_property $pin slew_max] <= $target} continue
+    set worst [expr {max($worst, [typ_slew $pin])}]
+  }
+  if {$worst > $target} {
+    lappend long_nets [list $net $worst]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+set channel [open $report_dir/${stage_name}_clock_nets.txt w]
+puts $channel "# clock net, slowest load's typical slew (ps) before, loads, repeaters (metal ECO stage)"
+foreach entry $long_nets {
+  lassign $entry net worst
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "clock net [$net getName] has no driver or no load"
+  }
+  lassign $driver driver_x driver_y
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  if {$half} {
+    set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  } else {
+    set groups [list $loads]
+  }
+  set added 0
+  foreach group $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    set x [expr {($driver_x + $sum_x / $count) / (2.0 * $dbu)}]
+    set y [expr {($driver_y + $sum_y / $count) / (2.0 * $dbu)}]
+    incr repeaters
+    incr added
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(ECO_CLOCK_REPEATER) \
+      -location [list $x $y] -buffer_name eco${round}_clkrep_$repeaters -net_name eco${round}_clkrep_net_$repeaters
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+  }
+  puts $channel [format "%s %.1f %d %d" [$net getName] $worst [llength $loads] $added]
+}
+close $channel
+step "[llength $long_nets] clock nets over [format %.0f $target] ps at the typical corner, $repeaters repeaters halfway to their loads"
+
+# Slew and capacitance, then setup, then hold at the fast corner
+# repair_design leaves nets under case analysis alone, and the tree stage's
+# clock gate copies share their original gates' test enable (r18: 882 pins
+# over 320 ps at SS, worst 2.227 ns). The case on scan_en and test_mode is
+# lifted while repair_design buffers their nets, then restored as the
+# functional SDC sets it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp
+unset_dont_use [get_lib_cells {*/HB*}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+set_dont_use $::env(DONT_USE)
+
+# Legalize the new and resized cells, then unlock the rest
+# A resized cell keeps its lock, so it is freed first or it overlaps its
+# neighbour (seen in run r8).
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $original $name] && [lindex [dict get $original $name] 2] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Clear the wires of the nets on new, resized or moved cells
+# A swap between threshold voltages keeps the layout and its pins, so those
+# cells keep their wires too.
+set touched [dict create]
+set changed {}
+set vt_only 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $original $name]} {
+    lassign [dict get $original $name] was location
+    if {$was eq $master && $location eq [$inst getLocation]} continue
+    if {$location eq [$inst getLocation] && [regsub {_(SL|R|L)$} $was {}] eq [regsub {_(SL|R|L)$} $master {}]} {
+      incr vt_only
+      continue
+    }
+  }
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set cleared 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+set channel [open $report_dir/${stage_name}_cells.txt w]
+puts $channel "# instance master (new, resized or moved by the metal ECO stage)"
+foreach inst $changed {
+  puts $channel "[$inst getName] [[$inst getMaster] getName]"
+}
+close $channel
+step "[llength $changed] cells new, resized or moved ($vt_only threshold-voltage swaps keep their wires), [dict size $touched] nets touched, $cleared wires cleared"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_${name}.rpt
+
+# Only the touched nets may have lost their wires
+set open_after [nets_without_wire $block]
+set others [lmap name $open_after {expr {[dict exists $touched $name] ? [continue] : $name}}]
+step "[llength $open_after] nets without a wire after the incremental global route, [llength $others] of them untouched"
+if {[llength $others]} {
+  set channel [open $report_dir/${stage_name}_other_nets.txt w]
+  puts $channel [join $others \n]
+  close $channel
+}
+report_stage ${stage_name}_placed
+report_clock_network ${stage_name}_placed
+write_db $::env(BUILD_DIR)/$output

@@ -614,8 +614,12 @@ the ECO clean stage add those cells on the routed database:
   TT is halved along its longer side, with a repeater
   (``ECO_CLOCK_REPEATER``) halfway between the driver and each half's
   centre. repair_design then runs with the case on ``scan_en`` and
-  ``test_mode`` lifted, followed by setup and hold repair at the ECO
-  margins. Every other cell is locked while the new and resized cells are
+  ``test_mode`` lifted. It judges a net by its Steiner estimate, which on a
+  routed net can be far shorter than the wire (r25: an 85-load test enable
+  net at 413 ps on its extraction, which two runs of repair_design left
+  alone), so each signal net that still has a load over
+  ``ECO_SLEW_LIMIT_PS`` is then halved as the clock nets are, with
+  ``ECO_SLEW_REPEATER``. Setup and hold repair at the ECO margins follow. Every other cell is locked while the new and resized cells are
   legalized, and only the nets on them lose their wires. The incremental
   global route ends with ``-allow_congestion``, so that it reroutes no net
   that merely passes a crowded gcell (without it, the router took the wires

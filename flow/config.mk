@@ -146,6 +146,10 @@ ECO_METAL := 1
 # Metal ECO stage: a clock net whose slowest load sees more than the clock
 # slew limit less this margin at the typical corner gets repeaters (ps).
 ECO_METAL_CLOCK_MARGIN_PS := 10
+# Metal ECO stage: signal nets with a load still over this slew (ps) after
+# repair_design are halved with ECO_SLEW_REPEATER (the electrical limit).
+ECO_SLEW_LIMIT_PS := 320
+ECO_SLEW_REPEATER := BUFx12f_ASAP7_75t_L
 # Cells whose nets the metal ECO route clears before it starts: on r14's
 # route the router stopped on a pin of each without an access point
 # (DRT-1231), in r15 and in r25 (see the plan, Metal ECO).

@@ -108,4 +108,64 @@ lose their wires before the route starts (10 wires).
 Second route
 ------------
 
-(in progress when this record was written)
+With both fixes (the non-default rule off 1,301 nets, the two cells'
+nets cleared), 10 threads:
+
+.. code-block:: text
+
+   nets routed   206
+   violations    0 after the router's end
+   time          20 min, peak 40.9 GB
+
+Timed on the extraction of that route (``5_7_eco_metal_route.spef``):
+
+.. code-block:: text
+
+   setup         +6.8 ps SS
+   hold          -27.9 ps FF, 20 paths into the write data of
+                 u_stage_bank_hi's macro: the clock repeater
+                 eco_clkrep_1926642 drives the macro's clock with 42.5 ps
+                 of wire delay and a 96.6 ps slew
+   clock slew    103.1 ps SS, 6 pins over 60 ps
+   electrical    345 pins over 320 ps, worst 598 ps at the test enable of
+                 a clock-gate copy: nets of 85 loads whose Steiner
+                 estimate repair_design takes as short
+
+Round 2
+-------
+
+The second round (``ECO_METAL_ROUND=2``) reads that route and its SPEF.
+It ran with the stage as it now stands (the signal nets still over the
+slew limit after repair_design are halved, and the repeaters are named
+after the round):
+
+.. code-block:: text
+
+   clock nets    3 over 50 ps at TT, 5 repeaters
+   repair_design 25 nets, 15 buffers
+   slew halving  13 signal nets, 21 repeaters
+   hold          20 buffers
+   placement     61 cells new, resized or moved; 109 nets touched
+   estimate      setup +6.8 ps SS, hold +4.0 ps FF, clock slew 57.8 ps
+                 SS with 0 pins over, 4 pins over 320 ps (worst 328 ps),
+                 on the new nets' estimated parasitics
+
+Its route (10 threads) was at 70% of its first pass with 751 violations
+when the machine that held ``build/ogm_r25`` was shut down. The build
+folder did not survive, so round 2 has no routed result, no extraction
+and no sign-off, and r25 ends there.
+
+What r25 leaves
+---------------
+
+- Round 1 of r25 ran with the stage of f123ee3 (no slew halving, clock
+  repeaters named ``eco_clkrep_*``); a rebuild with the present stage
+  gives different names and, through the halving, different cells.
+- ``ECO_METAL_CLEAR_CELLS`` names the two pins that stopped the routes on
+  r14's route; a different route has its own such pins, which the stage
+  does not find by itself.
+- The ECO route takes the non-default rule off the clock nets; the wires
+  that keep it were routed under it, new clock wires are not.
+- The hold miss of round 1 came from a clock repeater in front of a
+  macro's clock; round 2 repaired it with hold buffers, not by moving the
+  repeater, and that repair is an estimate only.

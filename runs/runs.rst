@@ -256,6 +256,26 @@ reports, without the macros.
      - 48,254, 7,346, 5,814 after passes 0 to 2
      - 93,225 (r21)
      - not read
+   * - r24
+     - 7d9483d
+     - detailed route of r21's tree started again from r23's inputs, stopped by hand 8 minutes into its first pass (30% at 5 minutes, 28.9 GB) to free the machine for the reload trial and r25 (see r25's record)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (r21)
+     - not reached
+     - 93,225 (r21)
+     - not read
+   * - r25
+     - 7d9483d
+     - metal ECO on r18's database: round 1 (clock repeaters, repair_design, setup and hold) routed to 0 violations in 20 min after the non-default rule was taken off and two cells' nets cleared; round 2 (with slew halving) edited, its route cut off at 70% of pass 0 when the machine was shut down; build folder lost
+     - +6.8 after round 1's route
+     - not read
+     - -27.9 ps (FF) after round 1's route; +4.0 ps estimated after round 2
+     - not run
+     - 0 after round 1's route
+     - 93,454 + 114 (round 1) + 61 (round 2)
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

@@ -135,11 +135,13 @@ foreach net [$block getNets] {
   }
 }
 set dbu [$block getDbUnitsPerMicron]
-set repeaters 0
-set channel [open $report_dir/${stage_name}_clock_nets.txt w]
-puts $channel "# clock net, slowest load's typical slew (ps) before, loads, repeaters (metal ECO stage)"
-foreach entry $long_nets {
-  lassign $entry net worst
+
+# Halve a net along the longer side of its loads
+# Each half gets a repeater of the given cell halfway between the driver and
+# the half's centre; a net of one load gets one repeater halfway. Returns
+# the number of repeaters.
+proc halve_net {net cell prefix} {
+  global dbu
   set driver ""
   set loads {}
   foreach iterm [$net getITerms] {
@@ -151,8 +153,10 @@ foreach entry $long_nets {
     }
   }
   if {$driver eq "" || ![llength $loads]} {
-    error "clock net [$net getName] has no driver or no load"
+    step "[$net getName] has no driving cell or no load, left as it is"
+    return 0
   }
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   lassign $driver driver_x driver_y
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
@@ -178,13 +182,27 @@ foreach entry $long_nets {
     set count [llength $group]
     set x [expr {($driver_x + $sum_x / $count) / (2.0 * $dbu)}]
     set y [expr {($driver_y + $sum_y / $count) / (2.0 * $dbu)}]
-    incr repeaters
+    incr ::repeater_count
     incr added
-    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(ECO_CLOCK_REPEATER) \
-      -location [list $x $y] -buffer_name eco${round}_clkrep_$repeaters -net_name eco${round}_clkrep_net_$repeaters
-    [[lindex $group 0 0] getNet] setSigType CLOCK
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+      -location [list $x $y] -buffer_name ${prefix}_$::repeater_count -net_name ${prefix}_net_$::repeater_count
+    if {$clock} {
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+    }
   }
-  puts $channel [format "%s %.1f %d %d" [$net getName] $worst [llength $loads] $added]
+  return $added
+}
+
+set ::repeater_count 0
+set repeaters 0
+set channel [open $report_dir/${stage_name}_clock_nets.txt w]
+puts $channel "# clock net, slowest load's typical slew (ps) before, loads, repeaters (metal ECO stage)"
+foreach entry $long_nets {
+  lassign $entry net worst
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  set added [halve_net $net $::env(ECO_CLOCK_REPEATER) eco${round}_clkrep]
+  incr repeaters $added
+  puts $channel [format "%s %.1f %d %d" [$net getName] $worst $loads $added]
 }
 close $channel
 step "[llength $long_nets] clock nets over [format %.0f $target] ps at the typical corner, $repeaters repeaters halfway to their loads"
@@ -197,6 +215,38 @@ step "[llength $long_nets] clock nets over [format %.0f $target] ps at the typic
 # functional SDC sets it.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+
+# Nets still over the slew limit are halved
+# repair_design judges a net by its Steiner estimate, which on a routed net
+# can be far shorter than the wire: r25's round 1 left an 85-load test
+# enable net (BUFx24 driver, side-band region) at 413 ps on its extraction,
+# and round 2's repair_design did not take it up. Each signal net with a
+# load over ECO_SLEW_LIMIT_PS at any corner, from the violators that
+# report_check_types lists, is halved as the clock nets are, with
+# ECO_SLEW_REPEATER.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} continue
+  if {$slew <= $::env(ECO_SLEW_LIMIT_PS)} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    error "report_check_types names $pin_name, which is not a pin"
+  }
+  if {[get_property $pin direction] ne "input"} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set db_net [$block findNet [get_full_name $net]]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} continue
+  dict set slow_nets [$db_net getName] $db_net
+}
+set slew_repeaters 0
+dict for {net_name db_net} $slow_nets {
+  incr slew_repeaters [halve_net $db_net $::env(ECO_SLEW_REPEATER) eco${round}_slewrep]
+}
+step "[dict size $slow_nets] signal nets still over $::env(ECO_SLEW_LIMIT_PS) ps after repair_design, $slew_repeaters repeaters halfway to their loads"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*}]

@@ -76,8 +76,14 @@ CTS_CLUSTER_DIAMETER := 30
 # more slew and added 93 ps of skew (run r9).
 CLOCK_SPLIT_SPAN := 40
 # Half-perimeter within which one clock gate drives its registers; a gate
-# whose registers spread wider is copied (tree stage).
-CLOCK_GATE_SPAN := 80
+# whose registers spread wider is copied (tree stage). The copies (80 um,
+# runs r13 to r23) took the clock slew at global route from 114.9 to 96.5 ps
+# (r20 against r16) but doubled the detailed route (r14: 6 h 15 min; r9's
+# tree without them: about 2 h 50 min to 3 violations), which leaves no
+# room in a working session for the ECO stages and sign-off. At 1000 um no
+# gate is copied; the clock nets still over the limit after routing get
+# repeaters in the metal ECO stage instead (plan, Metal ECO).
+CLOCK_GATE_SPAN := 1000
 # Each gate of a split group stands on its own point of a lattice of
 # CLOCK_GATE_PITCH um, the free one nearest its registers' centre (tree stage).
 CLOCK_GATE_PITCH := 4

@@ -90,6 +90,22 @@ proc route_changes {name before extra_nets} {
   # its table in the log gives the overflow.
   global_route -end_incremental -allow_congestion -verbose
 
+  # Take the non-default rule off the kept clock wires
+  # A router in a new session checks the kept wires of the tree's root nets
+  # against their rule, which pin access did not follow when they were laid:
+  # with the rule kept, the metal ECO route of r25 found 5,698 rail spacing
+  # violations at such nets and ran two passes of about 50 minutes; without
+  # it, 206 nets routed to no violation in 20 minutes (plan, Metal ECO).
+  # The wires stay as routed.
+  set ndr_nets 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  step "$name: non-default rule taken off $ndr_nets nets, whose wires stay as routed"
+
   route_with_retries $::env(REPORT_DIR)/${name}_route_drc.rpt $::env(REVISION_DRT_ITERS)
   if {![design_is_routed]} {
     error "$name: unrouted nets remain"

@@ -28,7 +28,7 @@ export PLACE_DENSITY MIN_LAYER MAX_LAYER SCAN_CHAINS
 export CLOCK_SLEW_LIMIT_PS CLOCK_SPLIT_SPAN CLOCK_GATE_SPAN CLOCK_GATE_PITCH CLOCK_GATE_DIRECT_SINKS CLOCK_GATE_DIRECT_CELL CLOCK_SPLIT_DEPTH VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_CLOCK_REPEATER CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT ECO_DRT_ITERS REVISION_DRT_ITERS ECO_ROUTE ECO_VT_HOLD_SETUP_PS ECO_VT_HOLD_ROUNDS ECO_VT_CLOCK ECO_VT_PORT_SKEW PORT_SKEW_LIMIT_PS ECO_PORT_SKEW_MARGIN_PS ECO_PORT_SKEW_DEPTH ECO_PORT_SKEW_ROUNDS TYP_LIBS ECO_METAL ECO_METAL_CLOCK_MARGIN_PS ECO_METAL_CLEAR_CELLS ECO_SLEW_LIMIT_PS ECO_SLEW_REPEATER FILL_CELLS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: flow synth floorplan scan gp place cts grt route eco eco_route eco_clean eco_metal eco_metal_route eco_metal2 eco_metal2_route final gds views check early ci latency signoff model clean FORCE
+.PHONY: flow synth floorplan scan gp place cts grt route eco eco_route eco_clean eco_metal eco_metal_route eco_metal2 eco_metal2_route eco_metal_vt final gds views check early ci latency signoff model clean FORCE
 
 flow: views
 
@@ -47,6 +47,7 @@ eco_metal: $(BUILD_DIR)/5_6_eco_metal.odb
 eco_metal_route: $(BUILD_DIR)/5_7_eco_metal_route.odb
 eco_metal2: $(BUILD_DIR)/5_8_eco_metal2.odb
 eco_metal2_route: $(BUILD_DIR)/5_9_eco_metal2_route.odb
+eco_metal_vt: $(BUILD_DIR)/5_10_eco_metal_vt.odb
 final:     $(BUILD_DIR)/6_final.odb
 gds:       $(BUILD_DIR)/6_final.gds
 
@@ -114,7 +115,10 @@ $(STAMP_DIR)/eco_metal2.sig: $(BUILD_DIR)/5_7_eco_metal_route.odb FORCE
 $(STAMP_DIR)/eco_metal2_route.sig: $(BUILD_DIR)/5_8_eco_metal2.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
 
-$(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_9_eco_metal2_route.odb FORCE
+$(STAMP_DIR)/eco_metal_vt.sig: $(BUILD_DIR)/5_9_eco_metal2_route.odb FORCE
+	$(call signature,$< $(BUILD_DIR)/5_9_eco_metal2_route.spef $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal_vt.tcl flow/scripts/eco_vt_hold.tcl $(SDC_FILES),$(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
+
+$(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_10_eco_metal_vt.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/final.tcl $(SDC_FILES),$(FILL_CELLS))
 
 $(STAMP_DIR)/gds.sig: $(BUILD_DIR)/6_final.odb FORCE
@@ -185,6 +189,9 @@ $(BUILD_DIR)/5_8_eco_metal2.odb: $(STAMP_DIR)/eco_metal2.sig
 $(BUILD_DIR)/5_9_eco_metal2_route.odb: $(STAMP_DIR)/eco_metal2_route.sig
 	$(MAKE) do-eco-metal2-route
 
+$(BUILD_DIR)/5_10_eco_metal_vt.odb: $(STAMP_DIR)/eco_metal_vt.sig
+	$(MAKE) do-eco-metal-vt
+
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sig
 	$(MAKE) do-final
 	$(MAKE) do-clock-picture
@@ -192,7 +199,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final.sig
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sig
 	$(MAKE) do-gds
 
-.PHONY: do-cts do-grt do-congestion do-clock-picture do-route do-eco do-eco-route do-eco-clean do-eco-metal do-eco-metal-route do-eco-metal2 do-eco-metal2-route do-final do-gds
+.PHONY: do-cts do-grt do-congestion do-clock-picture do-route do-eco do-eco-route do-eco-clean do-eco-metal do-eco-metal-route do-eco-metal2 do-eco-metal2-route do-eco-metal-vt do-final do-gds
 do-cts:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
@@ -242,6 +249,10 @@ do-eco-metal2:
 do-eco-metal2-route:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	ECO_METAL_ROUND=2 $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(LOG_DIR)/5_9_eco_metal2_route.log
+
+do-eco-metal-vt:
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(OPENROAD) flow/scripts/eco_metal_vt.tcl 2>&1 | tee $(LOG_DIR)/5_10_eco_metal_vt.log
 
 do-final:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -453,6 +453,14 @@ r21's tree (r23) took 43, 67 and 58 minutes for its first three passes on
 r9's, so the lattice shortens the route but does not bring it to r9's; it
 was stopped in its fourth pass.
 
+The flow therefore copies no gate (``CLOCK_GATE_SPAN`` = 1000 um): a
+route of r9's length leaves a working session room for the ECO stages and
+sign-off, and the clock nets that are still over the limit after routing
+get repeaters on the routed database (Metal ECO, below), which on r18's
+route took the clock slew from 88.1 ps with 32 pins over to an estimated
+57.8 ps with none in two rounds (r25). The copying and lattice code stays,
+set off by the span.
+
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the leaf net of the nearest register afterwards. Otherwise the tree
 builder gives the SRAMs a macro tree of their own that arrives well ahead of
@@ -644,9 +652,14 @@ The two stages run twice (``ECO_METAL_ROUND`` 1 and 2; ``eco_metal2``,
 ``eco_metal2_route``): round 2 starts from round 1's routed database on its
 own extraction and repairs what round 1's new wires left, since round 1
 judges its new nets on estimates (r25: 194 slew violators estimated, 345 on
-the extraction). The final stage reads round 2's database
-(``5_9_eco_metal2_route.odb``). ``ECO_METAL := 0`` passes the ECO clean
-stage's database through both rounds unchanged.
+the extraction). Round 2's hold repair is an estimate too (r25's round 1
+read +4.5 ps at FF before its route and -27.9 ps after it), so a last
+stage, ``eco_metal_vt``, times round 2's route on its own extraction and
+swaps cells on the failing hold paths to slower flavours, as the ECO
+route stage does for the threshold-voltage ECO; no wire changes. The
+final stage reads its database (``5_10_eco_metal_vt.odb``).
+``ECO_METAL := 0`` passes the ECO clean stage's database through both
+rounds unchanged.
 
 The router's first pass still visits every worker of the die, so the
 route of a few hundred nets takes about 20 minutes on 10 threads (r25,

@@ -1,6 +1,7 @@
 # Hold repair of the threshold-voltage ECO
 # Sourced by the ECO route stage when ECO_ROUTE is none, on the database
-# that the ECO stage wrote (setup swaps applied, every wire as routed).
+# that the ECO stage wrote (setup swaps applied, every wire as routed), and
+# by the metal ECO's threshold-voltage stage on the last metal ECO route.
 #
 # Each failing hold path at the fast corner gets one cell swapped to its
 # next slower flavour (SLVT to LVT, LVT to RVT; the cell names end in _SL,
@@ -14,9 +15,14 @@
 # whose cell then has less setup slack than the bar is undone. Rounds go on
 # while a path fails and a swap is left to try.
 
+# The SPEF is the route's unless the sourcing stage names another in
+# vt_hold_spef.
+if {![info exists ::vt_hold_spef]} {
+  set ::vt_hold_spef $::env(BUILD_DIR)/5_2_route.spef
+}
 proc vt_hold_read_spef {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
+    read_spef -corner $corner $::vt_hold_spef
   }
 }
 

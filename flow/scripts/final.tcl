@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/scripts/load_corners.tcl
-load_checkpoint $::env(BUILD_DIR)/5_9_eco_metal2_route.odb
+load_checkpoint $::env(BUILD_DIR)/5_10_eco_metal_vt.odb
 load_propagated_constraints
 set report_dir $::env(REPORT_DIR)
 

@@ -621,7 +621,9 @@ the ECO clean stage add those cells on the routed database:
   whose slowest load is over the limit less ``ECO_METAL_CLOCK_MARGIN_PS`` at
   TT is halved along its longer side, with a repeater
   (``ECO_CLOCK_REPEATER``) halfway between the driver and each half's
-  centre. repair_design then runs with the case on ``scan_en`` and
+  centre. An SRAM's clock pin stays on the driver, ahead of the repeaters:
+  in r25 a repeater in front of a bank's clock made its write data miss
+  hold by 27.9 ps at FF. repair_design then runs with the case on ``scan_en`` and
   ``test_mode`` lifted. It judges a net by its Steiner estimate, which on a
   routed net can be far shorter than the wire (r25: an 85-load test enable
   net at 413 ps on its extraction, which two runs of repair_design left

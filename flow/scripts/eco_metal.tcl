@@ -139,15 +139,21 @@ set dbu [$block getDbUnitsPerMicron]
 # Halve a net along the longer side of its loads
 # Each half gets a repeater of the given cell halfway between the driver and
 # the half's centre; a net of one load gets one repeater halfway. Returns
-# the number of repeaters.
+# the number of repeaters. On a clock net an SRAM's clock pin stays on the
+# driver: in r25's round 1 a repeater put in front of u_stage_bank_hi's
+# clock made it 42.5 ps later and its write data missed hold by 27.9 ps at
+# FF, while the registers that write it are clocked from elsewhere.
 proc halve_net {net cell prefix} {
   global dbu
   set driver ""
   set loads {}
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found x y
     if {[$iterm isOutputSignal]} {
       set driver [list $x $y]
+    } elseif {$clock && [[[$iterm getInst] getMaster] isBlock]} {
+      step "[[$iterm getInst] getName] stays on [$net getName] ahead of its repeaters"
     } else {
       lappend loads [list $iterm $x $y]
     }
@@ -156,7 +162,6 @@ proc halve_net {net cell prefix} {
     step "[$net getName] has no driving cell or no load, left as it is"
     return 0
   }
-  set clock [expr {[$net getSigType] eq "CLOCK"}]
   lassign $driver driver_x driver_y
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]

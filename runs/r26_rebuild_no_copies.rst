@@ -1,0 +1,58 @@
+r26: the whole flow from an empty build folder, without gate copies
+===================================================================
+
+Run r26 builds ``ogm`` with ``make`` in an empty build folder
+(``build/ogm``), after the build folders of r9 to r25 were lost with the
+machine that held them. It is the first run of the committed flow in
+which the tree stage copies no clock gate (``CLOCK_GATE_SPAN`` of 1000
+um, 64f111b) and the metal ECO stages and their threshold-voltage hold
+stage follow the ECO clean stage (989e75d, eb7a744, a03e60c). RTL is
+7d9483d. Synthesis to global route ran on 14 threads (``make grt``), the
+stages from detailed routing on (``make gds``) on 10.
+
+Synthesis to global route
+-------------------------
+
+.. code-block:: text
+
+   stage            time       figures
+   synthesis        42 s       79,121 cells
+   floorplan, scan  about 1 min
+   global placement about 12 min
+   placement        (with the above, done 17 min after the start)
+                               80,850 cells, setup +18.6 ps (as r9)
+   tree             7 min      no gate copied; 79 clock nets split with
+                               154 buffers; setup -14.2 ps SS, hold
+                               -10.0 ps FF (as r20)
+   global route     21 min     setup -3.6 ps SS, hold -6.2 ps FF; clock
+                               slew 114.9 ps with 394 pins over, skew
+                               163.6 ps (as r20)
+
+The figures repeat those of r9 (placement) and r20 (tree and global
+route) exactly, so the flow is reproducible on this machine from the
+committed files to global route.
+
+Detailed route
+--------------
+
+One call of the router on 10 threads:
+
+.. code-block:: text
+
+   pass   r26 violations  time      r9 violations   time
+   0          42,977      25 min       44,761      40 min
+   1           7,496      37 min        7,320      45 min
+   2           5,556      30 min        5,552      32 min
+   3             435      22 min          327      21 min
+   4              40      10 min           21
+   5              23      21 min           10
+   peak memory  44.5 GB (pass 1)
+
+The passes from 5 on run on about one core: their violations stand in the
+side-band region under the combiner (x 150 to 205 um, y 27 to 36 um), at
+the side-band gates' root clock nets (``clknet_0_u_combine/g_side[*]``),
+the rails and signal nets there.
+
+Pass 7 (the router's stubborn-tile pass) had 9 violations left at 60%
+after 52 minutes (r14's pass 7 took 60 minutes). The record goes on below
+as the run does.

@@ -52,7 +52,29 @@ The passes from 5 on run on about one core: their violations stand in the
 side-band region under the combiner (x 150 to 205 um, y 27 to 36 um), at
 the side-band gates' root clock nets (``clknet_0_u_combine/g_side[*]``),
 the rails and signal nets there.
+   6              23      about 16 min
+   7               1      73 min (stubborn tiles)
+   8               0
+   stage        4 h 03 min, 29 h 25 min of processor time, peak 44.5 GB
 
-Pass 7 (the router's stubborn-tile pass) had 9 violations left at 60%
-after 52 minutes (r14's pass 7 took 60 minutes). The record goes on below
-as the run does.
+The route ended with no violation. It took 4 h 03 min against r9's
+3 h 09 min for the same tree on the same placement: the first four passes
+were as fast or faster (1 h 55 min against 2 h 18 min), and the time went
+into passes 5 to 7, which ran on about one core each on the last 23
+violations (r9 had 10 and 3 there).
+
+Timed on the route's extraction (``5_2_route.spef``):
+
+.. code-block:: text
+
+   slow  setup_wns_ps    -39.4  hold_wns_ps     17.3
+   fast  setup_wns_ps    273.2  hold_wns_ps     -9.2
+   setup_tns_ps     -364.1
+   clock        sinks   slew_ps over_limit latency_min latency_mean latency_max   skew_ps
+   core_clk     22858     113.9       388     431.5     495.0     609.3     177.8
+   ring_clk       168      37.2         0      98.4     102.6     109.8      11.5
+
+The clock slew and pins over 60 ps are at SS, as the stage reports them.
+
+ECO stages
+----------

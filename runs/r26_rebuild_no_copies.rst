@@ -78,3 +78,44 @@ The clock slew and pins over 60 ps are at SS, as the stage reports them.
 
 ECO stages
 ----------
+
+Threshold-voltage ECO (``eco``, ``eco_route``, ``eco_clean``; ECO_ROUTE
+none):
+
+.. code-block:: text
+
+   clock drivers to SLVT     71
+   port skew swaps           0 (latest port register 38.9 ps after the
+                             mean, under the 42.5 ps bar of the swaps)
+   setup swaps               83 cells (46 endpoints); the stage read
+                             -39.4 -> +9.0 ps SS
+   on reading back           setup -51.6 ps SS in the next stage's session
+                             (worst path fld_valid into
+                             u_field_in/u_slice/skid_data[159]_reg through
+                             two hold buffers of 137 and 105 ps)
+   hold swaps                4 cells, -6.5 -> +0.2 ps FF
+
+The ECO stage judged its setup swaps with the swapped cells' nets left
+without their extracted parasitics (OpenSTA drops them on a swap), and
+the +9.0 ps did not hold when the swapped database was timed on the
+route's SPEF in a new session. This is a weakness of the threshold-voltage
+ECO stage (in r15 and r18 its reading had held); it is not mended in this
+run, whose later stages repair setup on the full extraction.
+
+Metal ECO round 1 (``eco_metal``), on the route's SPEF with the typical
+corner loaded:
+
+.. code-block:: text
+
+   before            setup -51.6 ps SS, hold +0.2 ps FF; clock slew
+                     110.0 ps SS, 277 pins over
+   clock nets        90 over 50 ps at TT, 180 repeaters; 4 SRAM clock pins
+                     kept on their drivers
+   repair_design     75 nets, 57 buffers, 3 resized
+   slew halving      33 signal nets, 58 repeaters
+   repair_timing     setup: 14 endpoints, 8 resized; hold: 472 endpoints,
+                     479 buffers
+   placement         780 cells new, resized or moved; 1,427 nets touched
+   after (estimate)  setup +5.1 ps SS, hold +4.0 ps FF; clock slew 85.1 ps
+                     SS, 2 pins over
+   route             1,444 nets (302 nets' non-default rule taken off)

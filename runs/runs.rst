@@ -276,6 +276,16 @@ reports, without the macros.
      - 0 after round 1's route
      - 93,454 + 114 (round 1) + 61 (round 2)
      - not read
+   * - r26
+     - 7d9483d
+     - whole flow from an empty build folder at a03e60c, no gate copies: global route as r20; detailed route clean in 4 h 03 min; threshold-voltage ECO; metal ECO round 1 edited (180 clock repeaters, 58 slew repeaters, 479 hold buffers) and routing (11,051 violations after its first pass, after one restart on a pin without an access point)
+     - -39.4 after routing (extracted); -51.6 after the threshold-voltage ECO; +5.1 estimated after metal ECO round 1
+     - -0.364 after routing
+     - -9.2 ps (FF) after routing, +0.2 ps after the hold swaps
+     - 1 gcell at global route
+     - 0 after detailed routing
+     - 91,563 routed, 92,337 after metal ECO round 1
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

@@ -103,7 +103,16 @@ if {$open == 0} {
   if {![design_is_routed]} {
     error "unrouted nets remain after the metal ECO route"
   }
-  step "metal ECO route: [count_violations $report_dir/${stage_name}_drc.rpt] violations left after pass $::env(ECO_DRT_ITERS)"
+  set left [count_violations $report_dir/${stage_name}_drc.rpt]
+  step "metal ECO route: $left violations left after pass $::env(ECO_DRT_ITERS)"
+  # No later stage routes again, so violations left here would reach the
+  # final views: r26's round 1 left 4,779 (2,536 shorts, in the side-band
+  # region), on which the router spent no time from its fifth pass on, and
+  # the stage had passed them on.
+  if {$left > 0} {
+    write_db $::env(BUILD_DIR)/${output}_failed.odb
+    error "metal ECO route: $left violations left after pass $::env(ECO_DRT_ITERS); the database is written as ${output}_failed.odb"
+  }
 }
 global_connect
 write_db $::env(BUILD_DIR)/$output.odb

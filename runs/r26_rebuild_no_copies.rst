@@ -119,3 +119,49 @@ corner loaded:
    after (estimate)  setup +5.1 ps SS, hold +4.0 ps FF; clock slew 85.1 ps
                      SS, 2 pins over
    route             1,444 nets (302 nets' non-default rule taken off)
+
+Metal ECO route, round 1 (10 threads):
+
+.. code-block:: text
+
+   attempt 1   stopped at 90% of pass 0 (about 14 min) on a pin without
+               an access point, u_combine/g_side[46].stored[53]_reg/SE,
+               whose cell's nets were then cleared
+   attempt 2   pass 0: 11,051 violations (9.5 min); pass 1: 5,017 (9 min);
+               pass 2: 4,888 (1 min); pass 3: 4,781; pass 4: 4,779; passes 5
+               to 64: 4,779, each in under a second
+   left        4,779: short 2,536, end-of-line keep-out 1,382, metal
+               spacing 296, cut spacing 289, end-of-line spacing 212, cut
+               short 64; shorts on M2 743, M3 706, M4 522, M5 305, M6 207,
+               M7 53; 4,034 between two signal nets, of which 1,274
+               shorts name no new net; densest 20 um tiles at (200, 20)
+               430, (180, 20) 392, (180, 0) 319 um: the side-band region
+
+From pass 5 on the router spent no time on the 4,779 violations, and
+the stage of this run passed them on (it now stops the flow instead). The
+reading is that the router's later passes did not take up violations on
+wires that the route kept (half of the shorts name no net that the ECO
+touched), in a region that the 1,444 nets of this round crowded; it was
+not traced further in this session. r25's round 1 (206 nets) had ended
+with none.
+
+Timed on that route's extraction:
+
+.. code-block:: text
+
+   slow  setup_wns_ps     13.8  hold_wns_ps     -4.7
+   fast  setup_wns_ps    231.6  hold_wns_ps    -23.5
+   hold_tns_ps     -1939.6
+   core_clk     22858      89.9 ps SS, 3 pins over; skew 182.8 ps
+   electrical   23 pins over 320 ps at SS, worst 356.5 ps at
+                u_axi_wr/_6682_/A2
+
+Against the route (113.9 ps SS with 388 pins over, and r18's 882
+electrical pins), the clock slew and the electrical slew are nearly
+closed, but hold at FF opened (from +0.2 to -23.5 ps) around the new clock
+repeaters, and the wiring is not clean.
+
+Round 2's edits then ran (16 clock nets over 50 ps at TT, 32 repeaters; 2
+signal nets halved with 4 repeaters). Its route was still to come when
+this record was written, and with the route of round 1 not clean the run
+cannot reach sign-off; no sign-off ran on r26.

@@ -278,12 +278,12 @@ reports, without the macros.
      - not read
    * - r26
      - 7d9483d
-     - whole flow from an empty build folder at a03e60c, no gate copies: global route as r20; detailed route clean in 4 h 03 min; threshold-voltage ECO; metal ECO round 1 edited (180 clock repeaters, 58 slew repeaters, 479 hold buffers) and routing (11,051 violations after its first pass, after one restart on a pin without an access point)
-     - -39.4 after routing (extracted); -51.6 after the threshold-voltage ECO; +5.1 estimated after metal ECO round 1
+     - whole flow from an empty build folder at a03e60c, no gate copies: global route as r20; detailed route clean in 4 h 03 min; threshold-voltage ECO; metal ECO round 1 edited (180 clock repeaters, 58 slew repeaters, 479 hold buffers) and routed: 4,779 violations left (2,536 shorts) that the router stopped working on after pass 4; clock slew 89.9 ps SS with 3 pins over, 23 electrical pins, hold -23.5 ps FF on its extraction; no sign-off
+     - -39.4 after routing (extracted); -51.6 after the threshold-voltage ECO; +13.8 after metal ECO round 1's route
      - -0.364 after routing
      - -9.2 ps (FF) after routing, +0.2 ps after the hold swaps
      - 1 gcell at global route
-     - 0 after detailed routing
+     - 0 after detailed routing; 4,779 after metal ECO round 1's route
      - 91,563 routed, 92,337 after metal ECO round 1
      - not read
 

@@ -669,6 +669,15 @@ round 1: 206 nets, no violation left) and its memory rises to about 40 GB.
 A reload of r14's finished route with nothing changed showed no violation
 over the first 20% of that pass (trial on 4 threads, stopped there).
 
+A larger round does not route clean this way. r26's first round on a tree
+without gate copies changed 780 cells (180 clock repeaters on 90 nets, 479
+hold buffers) and routed 1,444 nets: the router left 4,779 violations,
+2,536 of them shorts in the side-band region and half of those between
+nets that the round did not touch, and spent no time on them from its
+fifth pass on. The route stage now stops the flow when violations are
+left. Clearing the kept wires that cross the new cells in the crowded
+region, or a round with fewer hold buffers, has not been tried.
+
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface
 specification states, and the chains do not toggle the output ports.

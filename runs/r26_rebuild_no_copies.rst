@@ -165,3 +165,31 @@ Round 2's edits then ran (16 clock nets over 50 ps at TT, 32 repeaters; 2
 signal nets halved with 4 repeaters). Its route was still to come when
 this record was written, and with the route of round 1 not clean the run
 cannot reach sign-off; no sign-off ran on r26.
+
+Round 2 was stopped by hand during its edits, to free the machine for the
+trial below.
+
+Trial r27: the violating nets routed again
+------------------------------------------
+
+On a copy of round 1's routed database (``build/ogm_r27``), a short
+script (not committed) cleared the wires of the 2,492 nets that the
+round's last violation report names and ran the router to its end on 10
+threads, as the ECO clean stage does for the ECO route:
+
+.. code-block:: text
+
+   attempt 1   stopped at the end of pass 0 on the same pin without an
+               access point, u_combine/g_side[46].stored[53]_reg/SE
+   attempt 2   pass 0: 38,564 violations; pass 1: 17,380 (short 7,582,
+               end-of-line keep-out 6,020; densest 20 um tiles at
+               (200, 20), (180, 0) and (180, 20) um, about 1,260 each);
+               pass 2: 16,867 at 60%
+
+It was stopped in pass 2 as not converging: clearing the nets of the
+violations put more wire into the crowded side-band region than the
+router could place there, against round 1's 4,779 violations. The cause
+is the region's crowding with the round's new cells (most of the 479 hold
+buffers and many of the clock repeaters), not the nets alone; a smaller
+round, or room made in that region before the round, is the next thing to
+try.

@@ -286,6 +286,16 @@ reports, without the macros.
      - 0 after detailed routing; 4,779 after metal ECO round 1's route
      - 91,563 routed, 92,337 after metal ECO round 1
      - not read
+   * - r27
+     - 7d9483d
+     - trial on r26's metal ECO round 1 route: the 2,492 nets named in its last violations cleared and routed again; stopped at the end of pass 0 once on DRT-1231 (same pin), then 38,564 and 17,380 violations after passes 0 and 1; stopped in pass 2 as not converging (record in r26's)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 17,380 after pass 1
+     - 92,337 (r26)
+     - not read
 
 Each run that decided something has a record beside this table, named after
 the run.

@@ -4,6 +4,7 @@
     "rtl/ogm_sram_256x32.sv",
     "rtl/ogm_sram_256x34.sv",
     "rtl/ogm_sram_256x64.sv",
+    "rtl/ogm_sram_256x128.sv",
     "rtl/ogm_sram_64x256.sv",
     "rtl/ogm_clock_gate.sv",
     "rtl/ogm_sync.sv",
@@ -52,6 +53,7 @@
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram7_256x34.sv",
       "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
       "model/ogm_model_pkg.sv",
       "tb/ogm_tb_pkg.sv",
@@ -82,6 +84,7 @@
     "fakeram7_256x32",
     "fakeram7_256x34",
     "fakeram_256x64",
+    "fakeram_256x128",
     "fakeram7_64x256"
   ],
   "platform": "asap7",

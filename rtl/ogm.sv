@@ -84,7 +84,7 @@ module ogm #(
   logic        tbl_take;
   logic [31:0] stat_messages;
   logic [31:0] stat_slow;
-  logic [8:0]  stat_chunks;
+  logic [9:0]  stat_chunks;
 
   // Lookup to stage 3
   logic         s3_valid;

@@ -15,7 +15,7 @@ module ogm_alloc #(
   input  logic [63:0]  chk_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         chk_ready,
-  output logic [8:0]   stat_chunks,
+  output logic [9:0]   stat_chunks,
   output logic         alloc_hold,
 
   // Record in stage 3
@@ -88,6 +88,7 @@ module ogm_alloc #(
   localparam logic [2:0]  KIND_REP_MSG    = 3'd5;
   localparam logic [12:3] OFFSET_EXHAUSTED = 10'd512;
   localparam logic [12:0] MAX_SIZE        = 13'd4096;
+  localparam logic [9:0]  STORE_CHUNKS    = 10'd518;
 
   localparam int STATUS_SLOW      = 0;
   localparam int STATUS_UNKNOWN   = 1;
@@ -172,15 +173,16 @@ module ogm_alloc #(
   logic [11:4] first_offset;
 
   // Chunk refill
-  logic [47:12] slice_base [0:1];
-  logic [1:0]  slice_full;
-  logic        slice_write_ptr;
-  logic        slice_read_ptr;
-  logic        slice_head_valid;
-  logic [1:0]  slice_count_next;
+  logic [47:12] slice_base [0:3];
+  logic [2:0]  slice_count;
+  logic [1:0]  slice_write_ptr;
+  logic [1:0]  slice_read_ptr;
   logic [47:12] slice_head;
+  logic [47:12] slice_next;
   logic        chk_accept;
-  logic        slice_drain;
+  logic [9:0]  store_level;
+  logic        store_below;
+  logic        store_at;
   logic [7:0]  queue_write_ptr;
   logic [7:0]  queue_read_ptr;
   logic [8:0]  queue_count;
@@ -189,17 +191,17 @@ module ogm_alloc #(
   logic        queue_ce;
   logic [7:0]  queue_addr;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] queue_rdata;
+  logic [127:0] queue_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        fill_pending;
   logic        bypass;
   logic        ready_push;
-  logic [47:12] ready_push_base;
+  logic [1:0]  ready_tail;
   logic [47:12] ready_base [0:3];
   logic [1:0]  ready_head;
   logic [2:0]  ready_count;
   logic [2:0]  ready_count_next;
-  logic [8:0]  held_q;
+  logic [9:0]  held_q;
   logic        chunk_pop_q;
 
   // Lane request inputs
@@ -628,27 +630,34 @@ module ogm_alloc #(
   end
 
   // Take chunks into the refill slice
-  assign chk_accept       = chk_valid && chk_ready;
-  assign slice_head_valid = slice_full[slice_read_ptr];
-  assign slice_head       = slice_base[slice_read_ptr];
-  assign slice_count_next = 2'(slice_full[0]) + 2'(slice_full[1]) + 2'(chk_accept) - 2'(slice_drain);
+  // The slice pairs chunks for the queue. chk_ready follows the count of
+  // chunks held, so it falls exactly at STORE_CHUNKS whatever the split
+  // between slice, queue and ready flops. The pop is the late input and
+  // only selects between two compares.
+  assign chk_accept  = chk_valid && chk_ready;
+  assign slice_head  = slice_base[slice_read_ptr];
+  assign slice_next  = slice_base[slice_read_ptr + 2'd1];
+  assign store_level = stat_chunks + {9'd0, chk_accept};
+  assign store_below = (store_level < STORE_CHUNKS);
+  assign store_at    = (store_level == STORE_CHUNKS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_full      <= '0;
-      slice_write_ptr <= 1'b0;
-      slice_read_ptr  <= 1'b0;
+      slice_count     <= '0;
+      slice_write_ptr <= '0;
+      slice_read_ptr  <= '0;
       chk_ready       <= 1'b0;
     end else begin
       if (chk_accept) begin
-        slice_full[slice_write_ptr] <= 1'b1;
-        slice_write_ptr <= !slice_write_ptr;
+        slice_write_ptr <= slice_write_ptr + 2'd1;
       end
-      if (slice_drain) begin
-        slice_full[slice_read_ptr] <= 1'b0;
-        slice_read_ptr <= !slice_read_ptr;
+      if (queue_write) begin
+        slice_read_ptr <= slice_read_ptr + 2'd2;
+      end else if (bypass) begin
+        slice_read_ptr <= slice_read_ptr + 2'd1;
       end
-      chk_ready <= (slice_count_next != 2'd2);
+      slice_count <= slice_count + {2'd0, chk_accept} - {1'b0, queue_write, bypass};
+      chk_ready   <= store_below || (store_at && chunk_pop);
     end
   end
 
@@ -659,21 +668,22 @@ module ogm_alloc #(
   end
 
   // Move chunks from the slice to the queue or straight to the ready flops
-  // A chunk bypasses the SRAM only while the SRAM is empty and no read is in
-  // flight, so chunks are used in the order received.
-  assign queue_read  = (queue_count != 9'd0) && ({1'b0, ready_count} + {3'd0, fill_pending} <= 4'd3);
-  assign bypass      = slice_head_valid && (queue_count == 9'd0) && !fill_pending && (ready_count <= 3'd3);
-  assign queue_write = slice_head_valid && !bypass && !queue_read && !queue_count[8];
-  assign slice_drain = bypass || queue_write;
+  // A queue word holds two bases, so a pair in and a pair out share the one
+  // SRAM port at a chunk a cycle each way. A chunk bypasses the SRAM only
+  // while the SRAM is empty and no read is in flight, so chunks are used in
+  // the order received. A read waits for room for both bases of its word.
+  assign queue_read  = (queue_count != 9'd0) && (ready_count + {fill_pending, 1'b0} <= 3'd2);
+  assign bypass      = (slice_count != 3'd0) && (queue_count == 9'd0) && !fill_pending && (ready_count <= 3'd3);
+  assign queue_write = (slice_count >= 3'd2) && !bypass && !queue_read && !queue_count[8];
   assign queue_ce    = queue_read || queue_write;
   assign queue_addr  = queue_write ? queue_write_ptr : queue_read_ptr;
 
-  ogm_sram_256x64 u_chunk_queue (
+  ogm_sram_256x128 u_chunk_queue (
     .clk   (clk),
     .ce    (queue_ce),
     .we    (queue_write),
     .addr  (queue_addr),
-    .wdata ({28'd0, slice_head}),
+    .wdata ({56'd0, slice_next, slice_head}),
     .rdata (queue_rdata)
   );
 
@@ -695,11 +705,14 @@ module ogm_alloc #(
     end
   end
 
-  // Keep two to four bases ready in flops
+  // Keep up to four bases ready in flops
   assign ready_push       = fill_pending || bypass;
-  assign ready_push_base  = fill_pending ? queue_rdata[35:0] : slice_head;
-  assign ready_count_next = ready_count + {2'd0, ready_push} - {2'd0, chunk_pop};
+  assign ready_tail       = ready_head + ready_count[1:0];
+  assign ready_count_next = ready_count + {1'b0, fill_pending, bypass} - {2'd0, chunk_pop};
 
+  // Hold stages 1 to 3 exactly while no base is ready
+  // The register takes the count after this cycle's pop, so the hold is in
+  // place in the first cycle with no base. The pop enters only the last gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_head  <= '0;
@@ -710,13 +723,16 @@ module ogm_alloc #(
         ready_head <= ready_head + 2'd1;
       end
       ready_count <= ready_count_next;
-      alloc_hold  <= (ready_count_next < 3'd2);
+      alloc_hold  <= !ready_push && ((ready_count == 3'd0) || ((ready_count == 3'd1) && chunk_pop));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ready_push) begin
-      ready_base[ready_head + ready_count[1:0]] <= ready_push_base;
+    if (fill_pending) begin
+      ready_base[ready_tail]         <= queue_rdata[35:0];
+      ready_base[ready_tail + 2'd1]  <= queue_rdata[71:36];
+    end else if (bypass) begin
+      ready_base[ready_tail] <= slice_head;
     end
   end
 
@@ -731,17 +747,19 @@ module ogm_alloc #(
       held_q      <= '0;
     end else begin
       chunk_pop_q <= chunk_pop;
-      held_q      <= held_q + {8'd0, chk_accept} - {8'd0, chunk_pop_q};
+      held_q      <= held_q + {9'd0, chk_accept} - {9'd0, chunk_pop_q};
     end
   end
 
-  assign stat_chunks = held_q - {8'd0, chunk_pop_q};
+  assign stat_chunks = held_q - {9'd0, chunk_pop_q};
 
   // Check the allocator invariants
   pop_without_chunk: assert property (@(posedge clk) disable iff (!rst_n)
     !chunk_pop || chunk_ready);
   ready_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !ready_push || (ready_count != 3'd4));
+    !ready_push || (ready_count <= (fill_pending ? 3'd2 : 3'd3)));
+  slice_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !chk_accept || (slice_count != 3'd4) || queue_write || bypass);
   build_while_advancing: assert property (@(posedge clk) disable iff (!rst_n)
     !(bld_alloc && advance));
   build_holds_stage3: assert property (@(posedge clk) disable iff (!rst_n)

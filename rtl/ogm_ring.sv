@@ -12,7 +12,7 @@ module ogm_ring (
   input  logic        tbl_take,
   input  logic [31:0] stat_messages,
   input  logic [31:0] stat_slow,
-  input  logic [8:0]  stat_chunks,
+  input  logic [9:0]  stat_chunks,
 
   // ring_clk domain
   input  logic        ring_clk,
@@ -68,7 +68,7 @@ module ogm_ring (
   logic        status_ack_ring;
   logic [31:0] snapshot_messages;
   logic [31:0] snapshot_slow;
-  logic [8:0]  snapshot_chunks;
+  logic [9:0]  snapshot_chunks;
 
   // Core side
   logic        command_request_core;
@@ -78,7 +78,7 @@ module ogm_ring (
   logic        status_ack;
   logic [31:0] hold_messages;
   logic [31:0] hold_slow;
-  logic [8:0]  hold_chunks;
+  logic [9:0]  hold_chunks;
 
   // Decode the word in the input register
   assign word_hop     = in_data[15:13];
@@ -96,7 +96,7 @@ module ogm_ring (
     case (status_select)
       2'd0:    status_word = {16'd0, snapshot_messages};
       2'd1:    status_word = {16'd0, snapshot_slow};
-      2'd2:    status_word = {39'd0, snapshot_chunks};
+      2'd2:    status_word = {38'd0, snapshot_chunks};
       default: status_word = BLOCK_ID;
     endcase
   end

@@ -168,9 +168,18 @@ module ogm_tb;
   bit count_stalls = 1'b0;
 
   // Chunk supply
+  // A full block holds CHUNK_STORE chunks (interface specification, Chunk
+  // refill). In recycle mode the supplier owns chk_owned chunks and hands one
+  // again only after a completion whose root lies in a chunk handed later.
+  localparam int CHUNK_STORE = 518;
   bit chk_enable = 1'b0;
   int chk_gap_percent = 0;
   int chunk_limit = 1 << 30;
+  bit chk_recycle = 1'b0;
+  int chk_owned = 3;
+  int chunk_index [bit [35:0]];
+  int chunk_freed_below = 0;
+  longint window_chunks = 0;
 
   // AXI slave
   int awready_percent = 100;
@@ -279,14 +288,39 @@ module ogm_tb;
   // ---------------------------------------------------------------------------
   // Chunk supply
 
+  // Zero-fill a chunk handed again, and stop comparing the messages it held
+  function automatic void reclaim_chunk(bit [35:0] page);
+    foreach (model.messages[m]) begin
+      int key = message_key(epoch, model.messages[m].id);
+      if (model.messages[m].span_start.exists(page) && completed.exists(key)) begin
+        skip_compare[key] = 1'b1;
+      end
+    end
+    for (int offset = 0; offset < 4096; offset++) begin
+      host.delete({page, 12'(offset)});
+    end
+  endfunction
+
+  function automatic bit chunk_free();
+    return !chk_recycle || (chunk_handed - epoch_first_chunk < chk_owned) ||
+           (chunk_handed - chk_owned + 1 < chunk_freed_below);
+  endfunction
+
   always @(posedge core_clk) begin
     if (chk_valid && chk_ready) begin
+      if (chk_recycle && chunk_index.exists(chk_data[47:12])) begin
+        reclaim_chunk(chk_data[47:12]);
+      end
+      chunk_index[chk_data[47:12]] = chunk_handed;
       chunk_epoch[chk_data[47:12]] = epoch;
       chunk_handed++;
+      if (cycle >= window_from && cycle < window_to) begin
+        window_chunks++;
+      end
       progress_cycle = cycle;
     end
     if (!(chk_valid && !chk_ready)) begin
-      if (chk_enable && chunk_handed < chunk_limit && chunk_handed < chunk_plan.bases.size() &&
+      if (chk_enable && chunk_handed < chunk_limit && chunk_handed < chunk_plan.bases.size() && chunk_free() &&
           $urandom_range(0, 99) >= chk_gap_percent) begin
         chk_valid <= 1'b1;
         chk_data <= {16'($urandom()), chunk_plan.bases[chunk_handed][47:12], 12'($urandom())};
@@ -539,6 +573,9 @@ module ogm_tb;
     end
     if (!skip_compare.exists(key)) begin
       compare_message(model, message);
+    end
+    if (chunk_index.exists(data[47:12]) && chunk_index[data[47:12]] + 1 > chunk_freed_below) begin
+      chunk_freed_below = chunk_index[data[47:12]] + 1;
     end
     completed[key] = 1'b1;
     messages_done++;
@@ -957,14 +994,14 @@ module ogm_tb;
     end
     ring_read(2, value);
     unused_chunks = (chunk_handed - epoch_first_chunk) - model.chunks_used;
-    if (!model.have_chunk ? (value[8:0] != unused_chunks) :
-        (value[8:0] > unused_chunks + 1 ||
-         value[8:0] < ((model.chunk_offset >= model.chunk_size) ? unused_chunks - 1 : unused_chunks))) begin
-      fail($sformatf("CHUNKS reads %0d, %0d chunks unused at %s", value[8:0], unused_chunks, where));
+    if (!model.have_chunk ? (value[9:0] != unused_chunks) :
+        (value[9:0] > unused_chunks + 1 ||
+         value[9:0] < ((model.chunk_offset >= model.chunk_size) ? unused_chunks - 1 : unused_chunks))) begin
+      fail($sformatf("CHUNKS reads %0d, %0d chunks unused at %s", value[9:0], unused_chunks, where));
     end
     chk_enable = supply;
     phase($sformatf("status at %s: %0d messages, %0d slow, %0d chunks", where, messages_done, slow_done,
-                    value[8:0]));
+                    value[9:0]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1244,6 +1281,7 @@ module ogm_tb;
     end
     window_records = 0;
     window_allocations = 0;
+    window_chunks = 0;
     window_from = cycle + 2;
     window_to = window_from + cycles;
     while (cycle < window_to + 2) begin
@@ -1764,8 +1802,9 @@ module ogm_tb;
         end
       end
     end
-    if (chunk_handed < 256) begin
-      fail($sformatf("chunk queue full after %0d chunks", chunk_handed));
+    if (chunk_handed - epoch_first_chunk != CHUNK_STORE) begin
+      fail($sformatf("chunk queue full after %0d chunks, %0d expected", chunk_handed - epoch_first_chunk,
+                     CHUNK_STORE));
     end
     check_status("full chunk queue");
     phase($sformatf("block holds %0d chunks", chunk_handed));
@@ -1853,6 +1892,87 @@ module ogm_tb;
     end
     wait_quiet("throttled supply");
     chk_gap_percent = 0;
+
+    next_phase("chunks and one-record messages every cycle from a core reset");
+    core_reset_pulse(8, "chunk store refill");
+    for (int m = 0; m < 2000; m++) begin
+      gen.open(ROOT_64, 1'b1, 1'b1);
+      extend_chunk_plan();
+    end
+    begin
+      int taken = 1;
+      int stalls = 0;
+      longint start = cycle;
+      while (records_waiting() > 0) begin
+        @(posedge core_clk);
+        if (chk_valid && !chk_ready && taken < CHUNK_STORE) begin
+          fail($sformatf("chk_ready low %0d cycles after the core left reset with %0d chunks taken",
+                         cycle - core_release_cycle, taken));
+        end
+        taken += (chk_valid && chk_ready);
+        stalls += (fld_valid && !fld_ready);
+      end
+      phase($sformatf("2,003 records in %0d cycles with %0d stalls, %0d chunks taken", cycle - start, stalls,
+                      taken));
+    end
+
+    next_phase("chunk-sized roots from a full chunk store");
+    set_chunk_size(64);
+    begin
+      int low = 0;
+      while (low < 64) begin
+        @(posedge core_clk);
+        low = (chk_valid && !chk_ready) ? low + 1 : 0;
+      end
+    end
+    held = chunk_handed - epoch_first_chunk - model.chunks_used;
+    if (held != CHUNK_STORE) begin
+      fail($sformatf("chunk store full with %0d chunks, %0d expected", held, CHUNK_STORE));
+    end
+    for (int m = 0; m < 2000; m++) begin
+      gen.open(ROOT_64, 1'b1, 1'b1);
+      extend_chunk_plan();
+    end
+    begin
+      longint records;
+      longint allocations;
+      measure_window(records_accepted + 100, 1000, records, allocations);
+      phase($sformatf("%0d records and %0d chunks taken in 1,000 cycles", records, window_chunks));
+      if (records != 1000 || window_chunks != 1000) begin
+        fail($sformatf("%0d records and %0d chunks taken in 1,000 cycles, one a cycle expected", records,
+                       window_chunks));
+      end
+    end
+    wait_quiet("chunk-sized roots");
+    set_chunk_size(4096);
+
+    next_phase("three chunks recycled on completion");
+    chk_enable = 1'b0;
+    core_reset_pulse(8, "recycled chunks", 1'b0);
+    set_chunk_size(256);
+    for (int i = chk_owned; i < 40; i++) begin
+      chunk_plan.bases[chunk_handed + i] = chunk_plan.bases[chunk_handed + i % chk_owned];
+    end
+    chk_recycle = 1'b1;
+    chk_enable = 1'b1;
+    last_accept_cycle = cycle;
+    for (int m = 0; m < 96; m++) begin
+      while (records_waiting() >= 8) begin
+        @(posedge core_clk);
+        if (cycle > last_accept_cycle + 500) begin
+          fail($sformatf("stream stopped after %0d completions with %0d chunks handed and %0d taken by allocations",
+                         messages_done, chunk_handed - epoch_first_chunk, model.chunks_used));
+        end
+      end
+      gen.open(ROOT_GRANDCHILD);
+      gen.scalar(1, {$urandom(), $urandom()});
+      gen.scalar(5, {$urandom(), $urandom()});
+      gen.scalar(1, {$urandom(), $urandom()}, 1'b1, 1'b1);
+    end
+    wait_quiet("recycled chunks");
+    phase($sformatf("%0d messages in %0d chunks handed", messages_done, chunk_handed - epoch_first_chunk));
+    chk_recycle = 1'b0;
+    chk_enable = 1'b0;
   endtask
 
   task automatic test_slowpath();

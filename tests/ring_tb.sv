@@ -21,7 +21,7 @@ module ring_tb;
   logic        tbl_take = 1'b0;
   logic [31:0] stat_messages = 32'h1234_5678;
   logic [31:0] stat_slow = 32'h0BAD_CAFE;
-  logic [8:0]  stat_chunks = 9'h1A5;
+  logic [9:0]  stat_chunks = 10'h1A5;
 
   logic [15:0] ring_in_data = 16'h0000;
   logic        ring_in_frame = 1'b0;
@@ -475,9 +475,9 @@ module ring_tb;
     expect_frame("recover core reset 2", header(3'd7, 3'd4, 10'd0), 48'h0000_0000_0200, 4);
     expect_chunk_size("recover core reset 2", 13'h0200);
     ring_idle(30);
-    stat_chunks = 9'h0C3;
+    stat_chunks = 10'h2C3;
     ring_idle(20);
-    read_status("status after core reset 2", 2'd2, 48'h0000_0000_00C3);
+    read_status("status after core reset 2", 2'd2, 48'h0000_0000_02C3);
     write_table("recover core reset 2", 3'd1, 10'h0FF, 34'h0_CAFE_F00D);
 
     if (out_words.size() != 0) begin

@@ -94,9 +94,9 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        prefetch register had refilled. One allocation was lost or took a
        stale base.
      - high
-     - Two to four chunk bases wait in flops, and ``alloc_hold`` rises when
-       fewer than two are ready. The close hold is gone, because arrays are
-       built at the message end (SR-5).
+     - Revised by AR-1. Up to four chunk bases wait in flops, and
+       ``alloc_hold`` is high exactly while none is ready. The close hold is
+       gone, because arrays are built at the message end (SR-5).
      - testbench run test=alloc (chunk-sized objects in a row, chunk queue
        run empty and refilled in mid-message), testbench run test=repeated
    * - DR-8
@@ -198,6 +198,22 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        message-end build (``pend_hold``) replaces the close hold of DR-5 and
        DR-7.
      - testbench run test=repeated, testbench run test=random
+   * - AR-1
+     - Chunks offered every cycle after a core reset saw ``chk_ready`` fall
+       with 8 chunks held, and 64-byte roots that each start a chunk ran at
+       half a record a cycle, because each chunk cost one write and one read
+       of the single-port queue SRAM. A supplier that recycles three chunks
+       on completion deadlocked, because the hold needed two bases ready.
+     - high
+     - The queue is a 256 x 128 SRAM with two bases a word, filled in pairs
+       from a four-entry refill slice and read into the ready flops two at a
+       time, so one write and one read every two cycles carry a chunk a
+       cycle each way. ``chk_ready`` is registered from the count of chunks
+       held, which is 518 when full, and ``alloc_hold`` from the ready count
+       after the cycle's pop.
+     - testbench run test=alloc (store full at 518, chunks and one-record
+       messages every cycle from a core reset, chunk-sized roots from a
+       full store, three chunks recycled on completion)
 
 Later work that changes the architecture is reviewed in the same way. The
 specification changed the plan in four places, and each change is given in

@@ -193,22 +193,22 @@ south, and along each edge by position.
      - Span (um)
      - Pins, in order along the edge
    * - west
-     - 8.0 to 41.6, 45.6 to 55.6, 57.6 to 115.2
+     - 8.0 to 43.0, 47.0 to 57.0, 59.0 to 118.1
      - ring (34), clocks and resets (4), field stream (162)
    * - north
-     - 4.0 to 82.0, 86.0 to 171.9, 175.9 to 253.9
+     - 4.0 to 83.7, 87.7 to 175.4, 179.4 to 259.1
      - chunk refill (66), ``pt_in`` (576), completion (130)
    * - east
-     - 4.0 to 168.8
+     - 4.0 to 173.1
      - AXI write channels (632)
    * - south, base
-     - 4.0 to 82.0, 86.0 to 171.9
+     - 4.0 to 83.7, 87.7 to 175.4
      - test (34), ``pt_out`` (576)
    * - south, ECO revision
      - 4.0 to 82.0, 171.9 to 253.9
      - test (34), ``pt_out`` (576)
 
-The die is a rectangle of 257.904 x 172.800 um, long side east-west. The
+The die is a rectangle of 263.088 x 177.120 um, long side east-west. The
 block's supply pins are its M7 straps, which are not in the list.
 
 Clocks
@@ -299,10 +299,13 @@ the first CHUNK_SIZE bytes of a chunk.
 Supply each chunk once. The block uses chunks in the order received, and
 objects of consecutive messages share a chunk, so a chunk can be reused only
 when all messages built in it have been released. A message can
-also span several chunks. The block holds up to 256 chunks in its queue and a
-few more in flops, and it lowers ``chk_ready`` when they are full. Keep the
-queue supplied, because record acceptance stops when no chunk is left. The
-status register CHUNKS gives the number held.
+also span several chunks. The block holds up to 518 chunks (512 in its queue
+SRAM, the rest in flops), and it lowers ``chk_ready`` only while it holds 518.
+The status register CHUNKS counts them. Keep the block supplied, because
+record acceptance stops when no chunk is left (CHUNKS is 0). A supplier that
+reuses a fixed set of chunks must circulate at least three: one being
+filled, one that the next message may start, and one held so that acceptance
+goes on until a completion frees the first.
 
 AXI4 write port
 ---------------

@@ -303,14 +303,16 @@ Chunk refill
 
 ``chk_valid``, ``chk_data[63:0]`` and ``chk_ready`` form a valid/ready
 interface. ``chk_data[47:12]`` is the base of a 4 KB aligned, zero-filled
-chunk, and bits 63:48 and 11:0 are ignored. The block holds up to 256
-chunks plus a few in flops, and lowers ``chk_ready`` when they are full.
-The block uses the first CHUNK_SIZE bytes of each chunk. Each chunk is used
+chunk, and bits 63:48 and 11:0 are ignored. The block holds up to 518
+chunks, which CHUNKS counts, and ``chk_ready`` is low only while it holds
+518. It takes a chunk every cycle below that, also while every record
+starts a new chunk. The block uses the first CHUNK_SIZE bytes of each chunk. Each chunk is used
 once, in the order received, and consecutive messages share a chunk, so a
 chunk can be reused only after the completion of every message that
 allocated from it, which the chunk supplier tracks from the root pointers
-and lengths. When no chunk is left, record acceptance stops
-until one arrives.
+and lengths. CHUNKS does not count the chunk that allocations are taking
+from. Only when no chunk is left (CHUNKS is 0) does record acceptance stop,
+and it resumes two cycles after the next chunk is transferred.
 
 Slow path
 ---------
@@ -468,7 +470,7 @@ firmware loads tables with no message in flight.
    * - 2 CHUNKS
      - read
      - 0
-     - Chunks held, 9 bits
+     - Chunks held, 10 bits
    * - 3 ID
      - read
      -

@@ -76,7 +76,7 @@ more than one gate between a flop and the enable tree.
        already past stage 3 can need
    * - ``alloc_hold``
      - ``ogm_alloc``
-     - fewer than two chunk bases are ready in flops
+     - no chunk base is ready in flops
    * - ``pend_hold``
      - ``ogm_pending``
      - a message end with runs to build is in stage 3, through the end of
@@ -172,6 +172,16 @@ offset within the current chunk (13 bits, 0 to 4,096), the current chunk
 base, the chunk bases ready in flops, the free-chunk queue SRAM and the
 chunk refill slice. The commit aligns the offset, adds the size, compares
 the end with CHUNK_SIZE and selects the new offset and base in one cycle.
+Each queue word holds two chunk bases, written from a pair in the refill
+slice and read into two of the four ready flops, so one write and one read
+every two cycles carry a chunk a cycle in and out of the single-port SRAM.
+A chunk goes straight from the slice to the ready flops only while the
+queue is empty and no read is in flight, which keeps the order received.
+The refill slice holds four bases. ``chk_ready`` is registered from the
+count of chunks held, so it falls at exactly 518 (512 in the queue, up to
+four ready and the rest in the slice), and ``alloc_hold`` is registered from
+the ready count after the cycle's pop, so it is high exactly in the cycles
+with no base ready.
 The 48-bit chunk base is never added: because chunks are 4 KB aligned, an
 address is the chunk base with the 12-bit offset in its low bits.
 ``ogm_pending`` holds the element list in the two gather SRAMs (one holds
@@ -194,12 +204,12 @@ otherwise.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist. Its 12,389 um2 of cells
-and 7,773 um2 of macros at the starting utilization of 47% ask for
-42,896 um2. At 1.5:1 the width is rounded to 0.432 um and the height to
-2.16 um (eight rows), which gives a core of 253.584 x 168.480 um
-(42,724 um2, 47.2%) and, with a margin of 2.16 um on each side, a die of
-257.904 x 172.800 um. Scan, the clock tree and the repairs then raise the
+The core is sized from the synthesized netlist. Its 12,489 um2 of cells
+and 8,475 um2 of macros at the starting utilization of 47% ask for
+44,603 um2. At 1.5:1 the width is rounded to 0.432 um and the height to
+2.16 um (eight rows), which gives a core of 258.768 x 172.800 um
+(44,715 um2, 46.9%) and, with a margin of 2.16 um on each side, a die of
+263.088 x 177.120 um. Scan, the clock tree and the repairs then raise the
 cell area, so the rows hold about 52% after placement.
 
 The SRAMs are placed by script on the M4 track grid, so that their pins sit
@@ -230,23 +240,24 @@ the logic that uses it:
      - MY
      - back to back with the east column, pins toward stack and allocator
    * - ``u_alloc/u_chunk_queue``
-     - ``fakeram_256x64``
-     - 51.090, 128.640
+     - ``fakeram_256x128``
+     - 64.340, 90.960
      - MY
-     - under the chunk pins at the north edge
+     - under the chunk pins at the north edge, above the type table, pins
+       toward the allocator
    * - ``u_pending/u_pending_table``, ``u_gather0``
      - ``fakeram_256x64``
-     - 100.688, 88.560 and 42.240
+     - 102.416, 90.720 and 44.400
      - MY
      - west side of the pending channel
    * - ``u_pending/u_gather1``
      - ``fakeram_256x64``
-     - 139.408, 42.240
+     - 141.136, 44.400
      - R0
      - east side of the pending channel
    * - ``u_combine/u_stage_bank_lo``, ``hi``
      - ``fakeram7_64x256``
-     - 183.216, 37.440 and 88.560
+     - 186.672, 39.600 and 90.720
      - R0
      - east third, pins west to the open-line registers
 
@@ -265,22 +276,22 @@ west and east edges, M5 on the north and south edges.
      - Span (um)
      - Pins
    * - west
-     - 57.6 to 115.2
+     - 59.0 to 118.1
      - field stream (162)
    * - west
-     - 45.6 to 55.6
+     - 47.0 to 57.0
      - clocks and resets (4)
    * - west
-     - 8.0 to 41.6
+     - 8.0 to 43.0
      - ring (34)
    * - east
-     - 4.0 to 168.8
+     - 4.0 to 173.1
      - AXI write channels (632)
    * - north
-     - 4.0 to 82.0, 86.0 to 171.9, 175.9 to 253.9
+     - 4.0 to 83.7, 87.7 to 175.4, 179.4 to 259.1
      - chunk refill (66), ``pt_in`` (576), completion (130)
    * - south
-     - 4.0 to 82.0, 86.0 to 171.9
+     - 4.0 to 83.7, 87.7 to 175.4
      - test (34), ``pt_out`` (576)
 
 The two pass-through ranks are placed by script as strips of 16 rows, bits
@@ -706,7 +717,7 @@ to the east third of the south edge with the pipeline depth unchanged.
      - Base
      - ECO revision
    * - ``pt_out`` pins
-     - south edge, 85.968 to 171.936 um
+     - south edge, 87.696 to 175.392 um
      - south edge, 171.936 to 253.904 um
    * - Layer and order
      - M5, bus order west to east, spread evenly on tracks

@@ -19,7 +19,9 @@ holds the expected host memory, completions and status counters of every
 message. The bench then plays the other side of each port:
 
 - the chunk supplier hands out distinct 4 KB bases and records which core
-  epoch received each one;
+  epoch received each one. In its recycle mode it owns a few chunks and
+  zero-fills one and hands it again only after a completion whose root lies
+  in a chunk handed later;
 - the AXI slave pairs AW with W in order, writes host memory byte by byte
   under the strobes, and returns B responses after a random delay, some of
   them SLVERR;
@@ -71,8 +73,12 @@ The twelve runs take about 11 s together on one thread.
        small messages that share chunks, and chunk sizes of 1,024, 64 and
        4,032 bytes.
    * - ``test=alloc``
-     - Chunk counting, a full chunk queue, chunk-sized objects, a chunk queue
-       that runs empty mid-message and a throttled chunk supply.
+     - Chunk counting, a chunk store full at exactly 518, chunk-sized
+       objects, a chunk queue that runs empty mid-message, a throttled chunk
+       supply, ``chk_ready`` held high from a core reset under chunks and
+       one-record messages every cycle, a record and a chunk a cycle with
+       64-byte chunks from a full store, and three chunks recycled on
+       completion.
    * - ``test=slowpath``
      - Every slow-path cause, including the saturated 8,292-byte value,
        nesting beyond 16 levels and 257 elements or runs, and writes made

@@ -25,7 +25,7 @@ DFF_LIB       := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # SRAM macros
 # Only a typical view exists for these, so the same file serves every corner.
-MACROS        := fakeram7_256x32 fakeram7_256x34 fakeram_256x64 fakeram7_64x256
+MACROS        := fakeram7_256x32 fakeram7_256x34 fakeram_256x64 fakeram_256x128 fakeram7_64x256
 MACRO_LEFS    := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS    := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 

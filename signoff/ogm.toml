@@ -117,6 +117,9 @@ reason = "SDFH flops are swapped in after the floorplan and stitched into 16 cha
 # copied here again whenever the core size changes.
 [power]
 mode = "func"
+# The limits file gives the other macro types. Every SRAM takes 1.5 mW at full
+# rate for IR analysis.
+macro_mw.fakeram_256x128 = 1.5
 sources.VDD = [
   ["M7", 253.584, 23.751], ["M7", 253.584, 66.951], ["M7", 253.584, 110.151], ["M7", 253.584, 153.351],
   ["M7", 242.784, 23.751], ["M7", 242.784, 66.951], ["M7", 242.784, 110.151], ["M7", 242.784, 153.351],

@@ -80,7 +80,7 @@ proc place_sram {name x y orient} {
 # Two columns face each other across the lookup channel, west column mirrored
 # so its pins point east. The type table stands back to back with the east
 # column and faces the stack and allocator. The cluster sits low in the west
-# third so that the free-chunk queue fits above it.
+# third so that the free-chunk queue fits above the type table.
 set bank_w 8.93
 set lookup_channel 24.0
 set gap [expr {2 * $::env(MACRO_HALO)}]
@@ -96,9 +96,10 @@ place_sram u_lookup/u_desc_bank3/u_macro $bank_east_x $bank_low_y R0
 place_sram u_lookup/u_type_table/u_macro [expr {$bank_east_x + $bank_w + $gap}] [expr {$cluster_mid - 21.0}] MY
 
 # Place the free-chunk queue
-# It sits under the chunk pins at the north edge, above the east bank column,
-# with its pins toward the allocator.
-place_sram u_alloc/u_chunk_queue/u_macro $bank_east_x [expr {$y1 - 42.0}] MY
+# It sits under the chunk pins at the north edge, in the type table's column
+# east of the east bank column, which it would overlap at its 84 um height.
+# Its pins face the allocator, as the type table's do.
+place_sram u_alloc/u_chunk_queue/u_macro [expr {$bank_east_x + $bank_w + $gap}] [expr {$y1 - 84.0}] MY
 
 # Place the pending table and gather buffers
 # The west column (pending table over gather 0) faces gather 1 across the

@@ -53,9 +53,14 @@ module ogm #(
 );
 
   // Resets
+  localparam int OVERLAP_CYCLES = 24;
+
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
-  logic ring_rst_core_n;
+  logic both_rst;
+  logic overlap_sync;
+  logic [OVERLAP_CYCLES-1:0] overlap_run;
+  logic full_reset;
   logic full_rst_n;
   logic drain_busy;
   logic core_hold_next;
@@ -188,18 +193,31 @@ module ogm #(
     .rst_n_out (ring_rst_sync_n)
   );
 
-  ogm_reset_sync u_ring_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_core_n)
+  // Sample the overlap of the two reset pins
+  assign both_rst = ~core_rst_n & ~ring_rst_n;
+
+  ogm_sync u_overlap_sync (
+    .clk (core_clk),
+    .d   (both_rst),
+    .q   (overlap_sync)
   );
 
-  // Reset the AXI unit only with both domains
-  assign full_rst_n = core_rst_sync_n | ring_rst_core_n;
+  // Time the overlap with a shift register rather than a counter, because the
+  // two resets overlap from power-up and these flops have no reset to start a
+  // count from.
+  always_ff @(posedge core_clk) begin
+    overlap_run <= overlap_sync ? {overlap_run[OVERLAP_CYCLES-2:0], 1'b1} : '0;
+  end
 
-  // Hold the core in reset through the AXI drain
-  assign core_hold_next = core_rst_sync_n & ~drain_busy;
+  // Reset the AXI unit after a long overlap, until the core leaves reset
+  always_ff @(posedge core_clk) begin
+    full_reset <= overlap_run[OVERLAP_CYCLES-1] | (full_reset & ~core_rst_sync_n);
+  end
+
+  assign full_rst_n = ~full_reset;
+
+  // Hold the core in reset through the AXI drain and the AXI reset
+  assign core_hold_next = core_rst_sync_n & full_rst_n & ~drain_busy;
 
   always_ff @(posedge core_clk) begin
     core_hold_n <= core_hold_next;

@@ -188,9 +188,15 @@ module ogm_tb;
   bit cpl_hold = 1'b0;
 
   // Reset tracking
+  // The AXI unit drops its valids and axi_bready within 30 core cycles of the
+  // start of a reset of both domains, and an overlap of 2 ring cycles (16 core
+  // cycles) or more must come with a fabric reset.
+  localparam int FULL_RESET_CYCLES = 30;
+  localparam int SHORT_OVERLAP_CYCLES = 16;
+  bit fabric_rst = 1'b1;
   longint core_release_cycle = 0;
   longint both_low_cycles = 0;
-  longint last_reset_cycle = 0;
+  longint fabric_reset_cycle = 0;
 
   // Records that the generator made and the block has not taken
   function automatic int records_waiting();
@@ -408,17 +414,18 @@ module ogm_tb;
 
   always @(posedge core_clk) begin
     b_item_t item;
-    if (!core_rst_n || !ring_rst_n) begin
-      last_reset_cycle = cycle;
-    end
     if (!core_rst_n && !ring_rst_n) begin
       both_low_cycles++;
     end else begin
       both_low_cycles = 0;
     end
+    if (!fabric_rst && both_low_cycles > SHORT_OVERLAP_CYCLES) begin
+      fail($sformatf("bench: resets overlap for %0d core cycles without a fabric reset", both_low_cycles));
+    end
 
-    // Reset the fabric with both resets
-    if (!core_rst_n && !ring_rst_n) begin
+    // Reset the fabric with the reset of both domains
+    if (fabric_rst) begin
+      fabric_reset_cycle = cycle;
       aw_queue.delete();
       w_data_queue.delete();
       w_strb_queue.delete();
@@ -429,8 +436,8 @@ module ogm_tb;
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
-      if (both_low_cycles > 4 && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0)) begin
-        fail("AXI valid high in the reset of both domains");
+      if (both_low_cycles > FULL_RESET_CYCLES && (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_bready !== 1'b0)) begin
+        fail($sformatf("AXI unit not in reset %0d core cycles into the reset of both domains", both_low_cycles));
       end
     end else begin
       // Valid and payload held until the handshake
@@ -440,8 +447,8 @@ module ogm_tb;
       if (w_waiting && (axi_wvalid !== 1'b1 || axi_wdata !== w_waiting_data || axi_wstrb !== w_waiting_strb)) begin
         fail("W dropped or changed before its handshake");
       end
-      if (core_release_cycle > 0 && cycle > last_reset_cycle + 8 && axi_bready !== 1'b1) begin
-        fail("axi_bready low out of reset");
+      if (core_release_cycle > fabric_reset_cycle && cycle > core_release_cycle && axi_bready !== 1'b1) begin
+        fail("axi_bready low outside a reset of both domains");
       end
 
       // Channel handshakes
@@ -1069,6 +1076,7 @@ module ogm_tb;
   task automatic do_both_reset_pulse(int ring_cycles, string where, bit check_access);
     realtime offset = core_period * $urandom_range(1, 99) / 100.0;
     #(offset);
+    fabric_rst = 1'b1;
     ring_rst_n = 1'b0;
     assert_core_reset();
     #(0.01);
@@ -1079,6 +1087,7 @@ module ogm_tb;
       prime_first_access();
     end
     #(ring_cycles * ring_period);
+    fabric_rst = 1'b0;
     if ($urandom_range(0, 1)) begin
       ring_rst_n = 1'b1;
       #(core_period * $urandom_range(0, 400) / 100.0);
@@ -1173,10 +1182,12 @@ module ogm_tb;
     tables.standard();
     gen.use_tables(tables);
 
-    // Both resets from time zero
+    // Both resets and the fabric reset from time zero
+    fabric_rst = 1'b1;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(5 * ring_period);
+    fabric_rst = 1'b0;
     ring_rst_n = 1'b1;
     #(ring_period * $urandom_range(0, 99) / 100.0);
     core_rst_n = 1'b1;
@@ -2502,9 +2513,11 @@ module ogm_tb;
             core_rst_n = 1'b1;
           end
           default: begin
+            fabric_rst = 1'b1;
             ring_rst_n = 1'b0;
             assert_core_reset();
             #(4 * ring_period + 0.01);
+            fabric_rst = 1'b0;
             ring_rst_n = 1'b1;
             core_rst_n = 1'b1;
           end
@@ -2541,8 +2554,57 @@ module ogm_tb;
     write_descriptor(BASE_NARROW + 1, make_scalar_descriptor(probe_offset, 0, 1));
   endtask
 
+  // Overlap a core reset and a ring reset by less than the reset of both domains
+  task automatic short_overlap(bit ring_first, realtime overlap, string where);
+    #(core_period * $urandom_range(1, 99) / 100.0);
+    if (ring_first) begin
+      ring_rst_n = 1'b0;
+      #(4 * ring_period);
+      assert_core_reset();
+      #(overlap);
+      ring_rst_n = 1'b1;
+      #(8 * core_period);
+      core_rst_n = 1'b1;
+    end else begin
+      assert_core_reset();
+      #(8 * core_period);
+      ring_rst_n = 1'b0;
+      #(overlap);
+      core_rst_n = 1'b1;
+      #(4 * ring_period);
+      ring_rst_n = 1'b1;
+    end
+    wait_core_out_of_reset(where, 1'b0);
+  endtask
+
+  // Leave an AW (0) or a W (1) offered, or B responses owed (2), just before a reset
+  task automatic leave_write_owed(int kind);
+    if (kind == 2) begin
+      b_delay_min = 150;
+      b_delay_max = 250;
+      for (int m = 0; m < 4; m++) begin
+        gen.wide_message();
+      end
+      while (b_queue.size() < 3) begin
+        @(posedge core_clk);
+      end
+    end else begin
+      axi_hold_aw = (kind == 0);
+      axi_hold_w = (kind == 1);
+      gen.open(ROOT_GENERAL);
+      gen.scalar(GENERAL_BYTE, {$urandom(), $urandom()}, 1'b1, 1'b1);
+      while ((kind == 0) ? (axi_awvalid !== 1'b1) : (axi_wvalid !== 1'b1)) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(3);
+      release_fabric_later(80, 0);
+    end
+  endtask
+
   task automatic test_reset_sweep();
     string kinds [3] = '{"ring", "core", "both"};
+    string owed [3] = '{"AW offered", "W offered", "responses owed"};
+    realtime overlaps [6] = '{0.6, 1.0, 1.3, 1.6, 1.8, 1.95};
     start_run();
     load_tables();
     chk_enable = 1'b1;
@@ -2557,6 +2619,32 @@ module ogm_tb;
       calm_traffic();
     end
     after_core_reset("both resets");
+
+    next_phase("ring reset overlapping a core reset by one ring cycle, W offered");
+    leave_write_owed(1);
+    short_overlap(1'b1, ring_period, "one ring cycle of overlap");
+    after_core_reset("one ring cycle of overlap");
+
+    next_phase("overlaps of 0.6 to 1.95 ring cycles with writes owed");
+    for (int i = 0; i < 6; i++) begin
+      string where = $sformatf("overlap of %0.2f ring cycles, %s", overlaps[i], owed[i % 3]);
+      leave_write_owed(i % 3);
+      short_overlap(i % 2 == 0, overlaps[i] * ring_period, where);
+      calm_traffic();
+      after_core_reset(where);
+    end
+
+    next_phase("ring reset from the rise of a core reset, responses owed");
+    leave_write_owed(2);
+    short_overlap(1'b0, 0.0, "ring reset as the core reset rises");
+    calm_traffic();
+    after_core_reset("ring reset as the core reset rises");
+
+    next_phase("both resets of minimum length with W offered");
+    leave_write_owed(1);
+    both_reset_pulse(4, "both resets with W offered");
+    calm_traffic();
+    after_core_reset("both resets with W offered");
 
     chk_gap_percent = 90;
     for (int kind = 0; kind < 3; kind++) begin

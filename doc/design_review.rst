@@ -5,7 +5,8 @@ The plan was reviewed before design work began. Reviewers who had no part in
 the plan took the requirements and the plan, worked concrete cases through it
 step by step and recomputed its budgets, and they reported only faults that
 they could show with a failing case. The first review (DR) covered the plan,
-and the second (SR) covered the plan as fixed after the first. The fix in
+and the second (SR) covered the plan as fixed after the first. Rows marked LW come from later
+work on the RTL. The fix in
 each row is the one that *Farmington-OGM interface specification* and
 *Farmington-OGM implementation plan* now state.
 
@@ -198,6 +199,22 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        message-end build (``pend_hold``) replaces the close hold of DR-5 and
        DR-7.
      - testbench run test=repeated, testbench run test=random
+   * - LW-1
+     - A ring reset that overlapped a core reset by one ring cycle, or fell
+       as the core reset rose, reset the AXI unit, because any cycle with
+       both synchronized resets low counted as a reset of both. A W offered
+       was withdrawn before its handshake, or ``axi_bready`` fell and owed B
+       responses were forgotten, with the write fabric not reset.
+     - high
+     - The AXI unit is reset only after both reset pins have been low
+       together for 24 ``core_clk`` cycles, sampled through ``ogm_sync``
+       and timed by a shift register, and stays in reset until the core
+       leaves reset. An overlap under 2 ``ring_clk`` cycles acts as each
+       reset alone, one of 4 or more is a reset of both, and the window
+       between is not allowed.
+     - testbench run test=reset_sweep (overlaps of 0.6 to 1.95 ring cycles
+       with an AW, a W or B responses owed, a ring reset from the rise of a
+       core reset, both resets with a W offered)
 
 Later work that changes the architecture is reviewed in the same way. The
 specification changed the plan in four places, and each change is given in

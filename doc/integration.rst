@@ -389,9 +389,9 @@ AXI valids are not gated by the reset.
      - What you must provide
    * - both together
      - 4 ``ring_clk`` cycles with both low
-     - The reset of both domains must coincide with the reset of the write
-       fabric, because the AXI unit forgets its outstanding writes. Use it at
-       power-up.
+     - Hold the write fabric in reset for the whole overlap and release it
+       no later than ``core_rst_n``, because the AXI unit forgets its
+       outstanding writes. Use it at power-up.
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
      - The write fabric keeps running, takes the AW and W that the block
@@ -401,8 +401,20 @@ AXI valids are not gated by the reset.
      - 4 ``ring_clk`` cycles
      - The ring controller repeats any command that gets no response.
 
-Treat any overlap of the two resets as a reset of both, and reset the write
-fabric with it.
+The block takes a reset of both domains from the time that both pins are
+low together, so plan every overlap of the two resets:
+
+- An overlap of 4 ``ring_clk`` cycles or more is a reset of both, and you
+  must reset the write fabric with it.
+- An overlap shorter than 2 ``ring_clk`` cycles, or none, leaves the AXI unit
+  running, and the write fabric must not be reset. A reset that falls at or
+  after the rise of the other does not overlap it, even while the core is
+  still held in reset by its synchronizer or its AXI drain.
+- An overlap from 2 to 4 ``ring_clk`` cycles is not allowed, because the
+  block may take it either way.
+
+A reset of one domain alone must therefore not fall while the other pin is
+low, unless one of the two pins rises within 2 ``ring_clk`` cycles.
 
 A core reset alone loses the messages in flight, and they send no
 completion. Restart the decoder at a message boundary and tell the queue

@@ -531,13 +531,34 @@ Resets
    * - both together
      - 4 ``ring_clk`` cycles with both low
      - Everything, the AXI write unit included, returns to reset. This
-       must coincide with the reset of the write fabric. The AXI unit sees
-       the ring reset through a synchronizer on ``core_clk``, so both must
-       be low together for at least 4 ``ring_clk`` cycles. A shorter
-       overlap acts as a core reset alone.
+       must coincide with the reset of the write fabric. The AXI unit is
+       reset within 30 ``core_clk`` cycles of the start of the overlap and
+       stays in reset until the core leaves reset.
+
+The overlap is the time during which ``core_rst_n`` and ``ring_rst_n`` are
+both low at the pins, and it alone decides whether the AXI unit is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overlap
+     - Effect
+   * - none, or shorter than 2 ``ring_clk`` cycles
+     - Each reset acts alone, and the AXI unit keeps its state.
+   * - 4 ``ring_clk`` cycles or longer
+     - Reset of both domains, which resets the AXI unit.
+   * - from 2 to 4 ``ring_clk`` cycles
+     - Not allowed. The AXI unit may or may not be reset.
+
+A reset whose pin falls at or after the rise of the other pin does not
+overlap it, even while the block still holds the other domain in reset (the
+core's reset synchronizer, or the AXI drain of a core reset). The block
+times the overlap on ``core_clk`` and switches between 23 and 25 cycles,
+which the not-allowed window covers with margin.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``fld_ready``, ``chk_ready`` and ``cpl_valid`` are low from the moment that
 ``core_rst_n`` falls, without a clock edge, and stay low until the core has
-left reset. The AXI valids are low only in the reset of both domains. In
-the first cycle after the core leaves reset, every port can transfer.
+left reset. The AXI valids are withdrawn, and ``axi_bready`` is low, only
+in the reset of both domains. In the first cycle after the core leaves
+reset, every port can transfer.

@@ -22,7 +22,9 @@ message. The bench then plays the other side of each port:
   epoch received each one;
 - the AXI slave pairs AW with W in order, writes host memory byte by byte
   under the strobes, and returns B responses after a random delay, some of
-  them SLVERR;
+  them SLVERR. It is reset only with a reset of both domains, as the bench
+  drives the resets by the rule of the interface specification, section
+  Resets;
 - the completion sink compares each completion with the model's and then
   compares every byte of the message's allocations with the model;
 - the ring driver loads the tables, writes CHUNK_SIZE and reads the status
@@ -30,8 +32,10 @@ message. The bench then plays the other side of each port:
 - the pass-through and ``scan_out`` are checked every cycle.
 
 A write outside every allocation, a write after its message completed, a
-completion with a B response still owed, a dropped or changed valid, and a
-handshake output that is high in core reset all fail the run at once. At the
+completion with a B response still owed, a dropped or changed valid, a
+handshake output that is high in core reset, ``axi_bready`` low outside a
+reset of both domains, and an AXI valid or ``axi_bready`` still high 30
+cycles into one all fail the run at once. At the
 end of a run every byte of every chunk that the last core epoch used is
 compared, including the bytes outside all allocations, which must still be
 zero.
@@ -90,8 +94,11 @@ The twelve runs take about 11 s together on one thread.
        back-to-back and busy writes, table writes during traffic, and a ring
        reset of minimum length.
    * - ``test=reset_sweep``
-     - Both resets at minimum length from random traffic, then each reset
-       swept across a ring write crossing to ``core_clk``.
+     - Both resets at minimum length from random traffic and with a W
+       offered, a ring reset overlapping a core reset by 0.6 to 1.95 ring
+       cycles and one falling as the core reset rises, each with an AW, a W
+       or B responses owed, then each reset swept across a ring write
+       crossing to ``core_clk``.
    * - ``test=random +seed=1``, ``+seed=2``
      - Random types and messages with malformed records under random
        throttles on every port, a core reset, a ring reset and a chunk size

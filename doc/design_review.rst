@@ -1,11 +1,11 @@
 Farmington-OGM design review
-============================
-
+=====================
 The plan was reviewed before design work began. Reviewers who had no part in
 the plan took the requirements and the plan, worked concrete cases through it
 step by step and recomputed its budgets, and they reported only faults that
 they could show with a failing case. The first review (DR) covered the plan,
-and the second (SR) covered the plan as fixed after the first. The fix in
+and the second (SR) covered the plan as fixed after the first. Rows marked LW come from later
+work on the RTL. The fix in
 each row is the one that *Farmington-OGM interface specification* and
 *Farmington-OGM implementation plan* now state.
 
@@ -94,7 +94,7 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        prefetch register had refilled. One allocation was lost or took a
        stale base.
      - high
-     - Revised by AR-1. Up to four chunk bases wait in flops, and
+     - Revised by LW-1. Up to four chunk bases wait in flops, and
        ``alloc_hold`` is high exactly while none is ready. The close hold is
        gone, because arrays are built at the message end (SR-5).
      - testbench run test=alloc (chunk-sized objects in a row, chunk queue
@@ -198,7 +198,7 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        message-end build (``pend_hold``) replaces the close hold of DR-5 and
        DR-7.
      - testbench run test=repeated, testbench run test=random
-   * - AR-1
+   * - LW-1
      - Chunks offered every cycle after a core reset saw ``chk_ready`` fall
        with 8 chunks held, and 64-byte roots that each start a chunk ran at
        half a record a cycle, because each chunk cost one write and one read
@@ -214,6 +214,22 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
      - testbench run test=alloc (store full at 518, chunks and one-record
        messages every cycle from a core reset, chunk-sized roots from a
        full store, three chunks recycled on completion)
+   * - LW-2
+     - A ring reset that overlapped a core reset by one ring cycle, or fell
+       as the core reset rose, reset the AXI unit, because any cycle with
+       both synchronized resets low counted as a reset of both. A W offered
+       was withdrawn before its handshake, or ``axi_bready`` fell and owed B
+       responses were forgotten, with the write fabric not reset.
+     - high
+     - The AXI unit is reset only after both reset pins have been low
+       together for 24 ``core_clk`` cycles, sampled through ``ogm_sync``
+       and timed by a shift register, and stays in reset until the core
+       leaves reset. An overlap under 2 ``ring_clk`` cycles acts as each
+       reset alone, one of 4 or more is a reset of both, and the window
+       between is not allowed.
+     - testbench run test=reset_sweep (overlaps of 0.6 to 1.95 ring cycles
+       with an AW, a W or B responses owed, a ring reset from the rise of a
+       core reset, both resets with a W offered)
 
 Later work that changes the architecture is reviewed in the same way. The
 specification changed the plan in four places, and each change is given in

@@ -298,7 +298,10 @@ the first CHUNK_SIZE bytes of a chunk.
 
 Supply each chunk once. The block uses chunks in the order received, and
 objects of consecutive messages share a chunk, so a chunk can be reused only
-when all messages built in it have been released. A message can
+when all messages built in it have been released. Once a completion's root
+lies in a chunk, every chunk received before it holds only completed
+messages. A root and a length alone do not tell which chunks a message used,
+because the length leaves out alignment padding and chunk tails. A message can
 also span several chunks. The block holds up to 256 chunks in its queue and a
 few more in flops, and it lowers ``chk_ready`` when they are full. Keep the
 queue supplied, because record acceptance stops when no chunk is left. The

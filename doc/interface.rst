@@ -308,8 +308,9 @@ chunks plus a few in flops, and lowers ``chk_ready`` when they are full.
 The block uses the first CHUNK_SIZE bytes of each chunk. Each chunk is used
 once, in the order received, and consecutive messages share a chunk, so a
 chunk can be reused only after the completion of every message that
-allocated from it, which the chunk supplier tracks from the root pointers
-and lengths. When no chunk is left, record acceptance stops
+allocated from it. Once a completion's root lies in a chunk, every chunk
+received before it is free.
+When no chunk is left, record acceptance stops
 until one arrives.
 
 Slow path

@@ -413,7 +413,11 @@ manager not to wait for those completions. The chunks that the block held are
 dropped, and chunks used by the lost messages may hold written bytes, so the
 supplier must take them back and zero them before supplying them again.
 CHUNK_SIZE returns to 4,096, and firmware writes it again if it uses another
-value. The tables keep their contents.
+value. A control or table write that was still crossing to ``core_clk`` when
+the core reset began is applied after the core leaves reset, once more if it
+was applied before, so a core reset loses no write and a CHUNK_SIZE written
+then keeps its value. The interface specification (section Resets) gives the
+window. The tables keep their contents.
 
 A ring reset alone drops the packet in flight and holds ``ring_out_frame``
 low, so packets to the nodes downstream are lost too. A table or control

@@ -523,7 +523,15 @@ Resets
        stays offered until its handshake, so that AW and W
        stay paired, and every outstanding B response is taken. The core then leaves reset. Until
        then ``fld_ready``, ``chk_ready`` and ``cpl_valid`` stay low, and
-       chunks held are dropped. CHUNK_SIZE returns to 4,096.
+       chunks held are dropped. CHUNK_SIZE returns to 4,096. A control or
+       table write answered done whose W3 the node samples after
+       ``core_rst_n`` falls, or less than 1.5 ``ring_clk`` cycles before,
+       is applied after the core leaves reset, so a core reset loses no
+       write and CHUNK_SIZE keeps a value written in that window. Such a
+       write can also have been applied before the reset, so a table write
+       is applied once or twice with the same data. A write sampled 1.5 to
+       3 ``ring_clk`` cycles before ``core_rst_n`` falls can be applied a
+       second time in the same way.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - The ring node returns to reset, ``ring_out_frame`` is low, and a

@@ -402,7 +402,9 @@ AXI valids are not gated by the reset.
        only after that, so the reset can last longer than you hold it.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - The ring controller repeats any command that gets no response.
+     - The ring controller sends its first packet no earlier than the
+       interface specification allows (section Resets) and repeats any
+       command that gets no response.
 
 Treat any overlap of the two resets as a reset of both, and reset the write
 fabric with it.

@@ -536,7 +536,12 @@ Resets
      - 4 ``ring_clk`` cycles
      - The ring node returns to reset, ``ring_out_frame`` is low, and a
        packet in flight is lost. A write in mid-crossing is applied once or
-       not at all.
+       not at all. Words that arrive at the first two ``ring_clk`` edges
+       after ``ring_rst_n`` rises are ignored, and the word at the third
+       edge can be too, because the release passes a synchronizer. The
+       first packet's W0 therefore arrives at the fourth edge or later. A
+       packet that starts earlier applies nothing, and its later words
+       leave as a shorter frame, which can look like a response.
    * - both together
      - 4 ``ring_clk`` cycles with both low
      - Everything, the AXI write unit included, returns to reset. This

@@ -492,10 +492,13 @@ including opens, so it makes one field write and one object allocation a
 cycle. The stream is held (``fld_ready`` low) only for the following:
 
 - a message end with runs to build: one cycle per run plus one per element,
-  and a few cycles of pipeline;
+  and 3 cycles more;
 - a table write over the ring: up to four cycles;
-- no chunk left, the write staging store near full (the AXI fabric holds
-  ``axi_awready`` or ``axi_wready`` low), or the completion queue full;
+- no chunk left, or the write staging store near full (the AXI fabric holds
+  a ready low, or lines close faster than one a cycle);
+- the completion queue full: the stream is held while 7 of the queue's 8
+  entries wait for their last B response or for ``cpl_ready``, besides the
+  2 completions in the port's output registers;
 - reset.
 
 A record accepted at edge 0 has its bytes in the block's line store by edge

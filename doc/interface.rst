@@ -341,7 +341,8 @@ carries the reason.
        bad value beat
      - 4
 
-Status bit 0 is set together with any of these.
+Status bit 0 is set together with any of these. A record with several of
+these faults reports one of them, and which one is not specified.
 
 Host writes (AXI4)
 ------------------
@@ -375,9 +376,9 @@ the B response of every write of the message has arrived.
    * - 47:0
      - Root object address (0 if the root open itself failed)
    * - 79:48
-     - Length: bytes allocated for the message, objects and values and
-       arrays at their rounded sizes, without alignment padding or unused
-       chunk tails
+     - Length: bytes allocated for the message, objects and values at
+       their rounded sizes and arrays at 8 bytes an element, without
+       alignment padding or unused chunk tails
    * - 111:80
      - Reserved, 0
    * - 127:112

@@ -429,7 +429,8 @@ later, changing only what the next table says.
      - Write type header index[7:0] with data[31:0]
      - as op 0
    * - 2
-     - Write control register index (0 is CHUNK_SIZE)
+     - Write control register index[9:0] with data[12:0] (index 0 is
+       CHUNK_SIZE)
      - as op 0; other indices are acknowledged and ignored
    * - 3
      - Read status register index[1:0]
@@ -437,6 +438,8 @@ later, changing only what the next table says.
    * - 4 to 7
      - None
      - forwarded with hop 7
+
+Index and data bits that an op does not name are ignored.
 
 A command applies only if all four words arrive with the frame high.
 Packets are separated by at least one word with the frame low. A

@@ -461,7 +461,11 @@ firmware loads tables with no message in flight.
      - write
      - 4,096
      - Usable bytes of each chunk, 13 bits, a multiple of 64 from 64 to
-       4,096
+       4,096. A write takes effect at the third ``core_clk`` edge after the
+       ``ring_clk`` edge that follows the one sampling its W3, whatever
+       record the block is working on, so firmware writes it with no
+       message in flight, counting the array build after the last
+       message's eom.
    * - 0 MESSAGES
      - read
      - 0

@@ -298,7 +298,10 @@ the first CHUNK_SIZE bytes of a chunk.
 
 Supply each chunk once. The block uses chunks in the order received, and
 objects of consecutive messages share a chunk, so a chunk can be reused only
-when all messages built in it have been released. A message can
+when all messages built in it have been released. Once a completion's root
+lies in a chunk, every chunk received before it holds only completed
+messages. A root and a length alone do not tell which chunks a message used,
+because the length leaves out alignment padding and chunk tails. A message can
 also span several chunks. The block holds up to 518 chunks (512 in its queue
 SRAM, the rest in flops), and it lowers ``chk_ready`` only while it holds 518.
 The status register CHUNKS counts them. Keep the block supplied, because
@@ -402,7 +405,9 @@ AXI valids are not gated by the reset.
        only after that, so the reset can last longer than you hold it.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - The ring controller repeats any command that gets no response.
+     - The ring controller sends its first packet no earlier than the
+       interface specification allows (section Resets) and repeats any
+       command that gets no response.
 
 The block takes a reset of both domains from the time that both pins are
 low together, so plan every overlap of the two resets:
@@ -425,7 +430,11 @@ manager not to wait for those completions. The chunks that the block held are
 dropped, and chunks used by the lost messages may hold written bytes, so the
 supplier must take them back and zero them before supplying them again.
 CHUNK_SIZE returns to 4,096, and firmware writes it again if it uses another
-value. The tables keep their contents.
+value. A control or table write that was still crossing to ``core_clk`` when
+the core reset began is applied after the core leaves reset, once more if it
+was applied before, so a core reset loses no write and a CHUNK_SIZE written
+then keeps its value. The interface specification (section Resets) gives the
+window. The tables keep their contents.
 
 A ring reset alone drops the packet in flight and holds ``ring_out_frame``
 low, so packets to the nodes downstream are lost too. A table or control

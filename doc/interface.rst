@@ -309,10 +309,11 @@ chunks, which CHUNKS counts, and ``chk_ready`` is low only while it holds
 starts a new chunk. The block uses the first CHUNK_SIZE bytes of each chunk. Each chunk is used
 once, in the order received, and consecutive messages share a chunk, so a
 chunk can be reused only after the completion of every message that
-allocated from it, which the chunk supplier tracks from the root pointers
-and lengths. CHUNKS does not count the chunk that allocations are taking
-from. Only when no chunk is left (CHUNKS is 0) does record acceptance stop,
-and it resumes two cycles after the next chunk is transferred.
+allocated from it. Once a completion's root lies in a chunk, every chunk
+received before it is free. CHUNKS does not count the chunk that
+allocations are taking from. Only when no chunk is left (CHUNKS is 0) does
+record acceptance stop, and it resumes two cycles after the next chunk is
+transferred.
 
 Slow path
 ---------
@@ -342,7 +343,8 @@ carries the reason.
        bad value beat
      - 4
 
-Status bit 0 is set together with any of these.
+Status bit 0 is set together with any of these. A record with several of
+these faults reports one of them, and which one is not specified.
 
 Host writes (AXI4)
 ------------------
@@ -376,9 +378,9 @@ the B response of every write of the message has arrived.
    * - 47:0
      - Root object address (0 if the root open itself failed)
    * - 79:48
-     - Length: bytes allocated for the message, objects and values and
-       arrays at their rounded sizes, without alignment padding or unused
-       chunk tails
+     - Length: bytes allocated for the message, objects and values at
+       their rounded sizes and arrays at 8 bytes an element, without
+       alignment padding or unused chunk tails
    * - 111:80
      - Reserved, 0
    * - 127:112
@@ -429,7 +431,8 @@ later, changing only what the next table says.
      - Write type header index[7:0] with data[31:0]
      - as op 0
    * - 2
-     - Write control register index (0 is CHUNK_SIZE)
+     - Write control register index[9:0] with data[12:0] (index 0 is
+       CHUNK_SIZE)
      - as op 0; other indices are acknowledged and ignored
    * - 3
      - Read status register index[1:0]
@@ -437,6 +440,8 @@ later, changing only what the next table says.
    * - 4 to 7
      - None
      - forwarded with hop 7
+
+Index and data bits that an op does not name are ignored.
 
 A command applies only if all four words arrive with the frame high.
 Packets are separated by at least one word with the frame low. A
@@ -458,7 +463,11 @@ firmware loads tables with no message in flight.
      - write
      - 4,096
      - Usable bytes of each chunk, 13 bits, a multiple of 64 from 64 to
-       4,096
+       4,096. A write takes effect at the third ``core_clk`` edge after the
+       ``ring_clk`` edge that follows the one sampling its W3, whatever
+       record the block is working on, so firmware writes it with no
+       message in flight, counting the array build after the last
+       message's eom.
    * - 0 MESSAGES
      - read
      - 0
@@ -493,10 +502,13 @@ including opens, so it makes one field write and one object allocation a
 cycle. The stream is held (``fld_ready`` low) only for the following:
 
 - a message end with runs to build: one cycle per run plus one per element,
-  and a few cycles of pipeline;
+  and 3 cycles more;
 - a table write over the ring: up to four cycles;
-- no chunk left, the write staging store near full (the AXI fabric holds
-  ``axi_awready`` or ``axi_wready`` low), or the completion queue full;
+- no chunk left, or the write staging store near full (the AXI fabric holds
+  a ready low, or lines close faster than one a cycle);
+- the completion queue full: the stream is held while 7 of the queue's 8
+  entries wait for their last B response or for ``cpl_ready``, besides the
+  2 completions in the port's output registers;
 - reset.
 
 A record accepted at edge 0 has its bytes in the block's line store by edge
@@ -524,12 +536,25 @@ Resets
        stays offered until its handshake, so that AW and W
        stay paired, and every outstanding B response is taken. The core then leaves reset. Until
        then ``fld_ready``, ``chk_ready`` and ``cpl_valid`` stay low, and
-       chunks held are dropped. CHUNK_SIZE returns to 4,096.
+       chunks held are dropped. CHUNK_SIZE returns to 4,096. A control or
+       table write answered done whose W3 the node samples after
+       ``core_rst_n`` falls, or less than 1.5 ``ring_clk`` cycles before,
+       is applied after the core leaves reset, so a core reset loses no
+       write and CHUNK_SIZE keeps a value written in that window. Such a
+       write can also have been applied before the reset, so a table write
+       is applied once or twice with the same data. A write sampled 1.5 to
+       3 ``ring_clk`` cycles before ``core_rst_n`` falls can be applied a
+       second time in the same way.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - The ring node returns to reset, ``ring_out_frame`` is low, and a
        packet in flight is lost. A write in mid-crossing is applied once or
-       not at all.
+       not at all. Words that arrive at the first two ``ring_clk`` edges
+       after ``ring_rst_n`` rises are ignored, and the word at the third
+       edge can be too, because the release passes a synchronizer. The
+       first packet's W0 therefore arrives at the fourth edge or later. A
+       packet that starts earlier applies nothing, and its later words
+       leave as a shorter frame, which can look like a response.
    * - both together
      - 4 ``ring_clk`` cycles with both low
      - Everything, the AXI write unit included, returns to reset. This

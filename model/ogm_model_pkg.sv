@@ -14,6 +14,7 @@ package ogm_model_pkg;
   localparam int WIRE_VARINT = 0;
   localparam int WIRE_FIXED64 = 1;
   localparam int WIRE_DELIMITED = 2;
+  localparam int WIRE_END_GROUP = 4;
   localparam int WIRE_FIXED32 = 5;
 
   // Completion status bits
@@ -459,6 +460,19 @@ package ogm_model_pkg;
       // Record outside any object
       if (depth == 0 && !open) begin
         fail(STATUS_MALFORMED);
+        if (eom) begin
+          finish_message();
+        end
+        return;
+      end
+
+      // Close-only record
+      if (!open && close && wire_kind == WIRE_END_GROUP) begin
+        if (eom && depth != 1) begin
+          fail(STATUS_MALFORMED);
+        end else begin
+          close_object();
+        end
         if (eom) begin
           finish_message();
         end

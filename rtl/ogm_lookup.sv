@@ -48,6 +48,7 @@ module ogm_lookup #(
   localparam logic [2:0]  KIND_MESSAGE          = 3'd2;
   localparam logic [2:0]  KIND_DELIMITED        = 3'd3;
   localparam logic [2:0]  KIND_REPEATED_MESSAGE = 3'd5;
+  localparam logic [2:0]  WIRE_END_GROUP        = 3'd4;
 
   // Incoming record
   logic [9:0]  in_field;
@@ -103,6 +104,7 @@ module ogm_lookup #(
   logic         stage1_clk;
   logic [159:0] s1_record;
   logic [4:0]   s1_level;
+  logic         s1_close_only;
   logic         s1_continues;
   logic         value_open;
   logic         value_next;
@@ -115,6 +117,7 @@ module ogm_lookup #(
   logic [159:0] s2_record;
   logic [4:0]   s2_level;
   logic         s2_beat;
+  logic         s2_close_only;
   logic [33:0]  s2_desc;
   logic [10:0]  s2_count;
   logic [2:0]   s2_raw_kind;
@@ -299,9 +302,15 @@ module ogm_lookup #(
     type_copy <= type_data;
   end
 
+  // Mark a record that only closes
+  // It is decoded from the stage 1 flops while the banks read, so it arrives
+  // well ahead of the descriptor. Its descriptor is read but not used, and
+  // must not start a value.
+  assign s1_close_only = !s1_beat && !s1_record[144] && s1_record[145] && (s1_record[143:141] == WIRE_END_GROUP);
+
   // Decide whether the next record is a value beat
   assign s1_continues = !s1_record[146] && !s1_record[147]
-                     && (s1_beat || (!s1_record[144] && (desc_data[33:31] == KIND_DELIMITED)));
+                     && (s1_beat || (!s1_record[144] && !s1_close_only && (desc_data[33:31] == KIND_DELIMITED)));
   assign value_next   = s1_valid ? s1_continues : value_open;
 
   always_ff @(posedge clk) begin
@@ -382,15 +391,18 @@ module ogm_lookup #(
   );
 
   always_ff @(posedge stage2_clk) begin
-    s2_record <= s1_record;
-    s2_level  <= s1_level;
-    s2_beat   <= s1_beat;
-    s2_desc   <= desc_data;
+    s2_record     <= s1_record;
+    s2_level      <= s1_level;
+    s2_beat       <= s1_beat;
+    s2_close_only <= s1_close_only;
+    s2_desc       <= desc_data;
   end
 
   // Decode the descriptor
+  // A close-only record passes as kind 0 without the unknown flag, so the
+  // stages after the lookup only close its object.
   assign s2_raw_kind  = s2_desc[33:31];
-  assign s2_kind      = (s2_raw_kind > KIND_REPEATED_MESSAGE) ? 3'd0 : s2_raw_kind;
+  assign s2_kind      = (s2_close_only || (s2_raw_kind > KIND_REPEATED_MESSAGE)) ? 3'd0 : s2_raw_kind;
   assign s2_width     = s2_desc[18:17];
   assign s2_scalar    = (s2_kind == KIND_SCALAR);
   assign s2_word_slot = (s2_kind >= KIND_MESSAGE);
@@ -414,7 +426,7 @@ module ogm_lookup #(
       end
     end
   end
-  assign s2_unknown = !s2_beat && ((s2_record[159:148] >= {1'b0, s2_count}) || (s2_kind == 3'd0));
+  assign s2_unknown = !s2_beat && !s2_close_only && ((s2_record[159:148] >= {1'b0, s2_count}) || (s2_kind == 3'd0));
 
   // Decode the level for the object stack read
   always_comb begin

@@ -341,6 +341,7 @@ package ogm_tb_pkg;
     int max_string = 48;
     int long_string_percent = 5;
     int empty_child_percent = 10;
+    int close_only_percent = 15;
     int error_percent = 0;
     int elements_left = 200;
     bit error_made = 1'b0;
@@ -368,6 +369,12 @@ package ogm_tb_pkg;
       bit [127:0] payload = random_payload();
       payload[63:0] = value;
       emit(make_record(payload, $urandom_range(0, 8191), wire_kind, 1'b0, close, eom, 1'b0, field));
+    endfunction
+
+    // Close the current object with a record of its own, on any field number
+    function void close_only(bit eom = 1'b0, int field = -1, bit last = 1'b0);
+      emit(make_record(random_payload(), $urandom_range(0, 8191), WIRE_END_GROUP, 1'b0, 1'b1, eom, last,
+                       (field >= 0) ? field : $urandom_range(0, 4095)));
     endfunction
 
     // Value beats: the first carries the total length, later ones their byte count
@@ -450,6 +457,7 @@ package ogm_tb_pkg;
     // Body of an object, ending with the record that closes it
     function void body(int base, int count, int depth, bit root);
       int items = $urandom_range(1, max_items);
+      bit close_alone = ($urandom_range(0, 99) < close_only_percent);
       bit used [int];
       int closers [$];
       for (int f = 0; f < count; f++) begin
@@ -459,7 +467,7 @@ package ogm_tb_pkg;
         end
       end
       for (int item = 0; item < items; item++) begin
-        bit final_item = (item == items - 1);
+        bit final_item = (item == items - 1) && !close_alone;
         int field = $urandom_range(0, count - 1);
         int kind = kind_of(base, field);
         if (final_item) begin
@@ -527,6 +535,9 @@ package ogm_tb_pkg;
           end
           default: ;
         endcase
+      end
+      if (close_alone) begin
+        close_only(root, -1, 1'($urandom_range(0, 1)));
       end
     endfunction
 

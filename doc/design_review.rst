@@ -198,9 +198,30 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        message-end build (``pend_hold``) replaces the close hold of DR-5 and
        DR-7.
      - testbench run test=repeated, testbench run test=random
+   * - CR-1
+     - A message whose last field is a submessage could not be built. The
+       child's last record closed the child, and no record was left to
+       close the root with eom, because every record had an action of its
+       own. Each level that ended together needed one more record in the
+       same way.
+     - high
+     - A close-only record (close mark with wire kind 4, the protocol's
+       end-group type) closes the current object with no lookup and no
+       action of its own. It writes the presence word and pops the context
+       as any close does, and can carry eom at the root. ``ogm_lookup``
+       marks it from the stage 1 record flops and passes it on as kind 0
+       without the unknown-field flag. Wire kind 4 without the close mark
+       stays a wire kind mismatch.
+     - testbench run test=lookup (root whose last field is a child, levels
+       that end together, an empty root, close-only records on fields of
+       every kind, runs that a close-only record ends), testbench run
+       test=slowpath (eom on a close-only record below the root, no open
+       object, wire kind 4 without close or on an open), testbench run
+       test=random
 
-Later work that changes the architecture is reviewed in the same way. The
-specification changed the plan in four places, and each change is given in
+Later work that changes the architecture is reviewed in the same way, and
+its rows are numbered CR. The specification changed the plan in four
+places, and each change is given in
 the rows that it fixes: repeated elements are kept in linked element lists
 and built at the message end (DR-5, DR-7, SR-5), the combiner has three lanes
 (DR-3, SR-3) and eight line registers (SR-3), and the AXI valids are no

@@ -269,6 +269,12 @@ guarantee:
   descriptor in the root context, whose base is 0, so a root open with field
   number F reads descriptor F. That descriptor must be of kind 2, and it gives
   the root type and the base of the root's fields.
+- The last record of an object carries the close mark. When an object ends
+  right after a child closed (for example a message whose last field is a
+  submessage), the decoder sends a close-only record for it: the close mark
+  with wire kind 4, the protocol's end-group type, and no open mark. Levels
+  that end together take one close-only record each. Wire kind 4 is sent on
+  no other record.
 - The last record of a message carries eom together with the close of the
   root, and only the last beat of a value may carry close or eom.
 - The records of one message are never interleaved with those of another.

@@ -72,7 +72,7 @@ per cycle when nothing holds it (see `Throughput and back-pressure`_).
    * - 143:141
      - wire kind
      - The protocol wire type: 0 varint, 1 64-bit, 2 length-delimited,
-       5 32-bit.
+       4 end group (close-only record), 5 32-bit.
    * - 144
      - open
      - The record opens a submessage.
@@ -240,12 +240,21 @@ Records
      - Every record after a first beat, up to and including the one with
        the last mark, is a beat of that value. Its field number and kind
        are not used.
+   * - close-only
+     - none
+     - Only the close. The record has the close mark and wire kind 4 and is
+       neither an open nor a value beat. It is not looked up, and its field
+       number, length, payload and last mark are not used.
 
 A close mark closes the current object after the record's own action: its
 presence word is written, and its parent becomes the current object. A
-record can open and close (an empty submessage). The eom mark must come
-with the close of the root. Only the last beat of a value may carry close
-or eom.
+record can open and close (an empty submessage). A close-only record
+closes an object after its last record, for example the root of a message
+whose last field is a submessage, and levels that end together take one
+each. The eom mark must come with the close of the root, which can be a
+close-only record. Only the last beat of a value may carry close or eom.
+A field record with wire kind 4 and no close mark is looked up as usual,
+and because no descriptor kind takes wire kind 4, it is malformed.
 
 Length-delimited values
 ~~~~~~~~~~~~~~~~~~~~~~~

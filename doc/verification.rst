@@ -62,8 +62,9 @@ The twelve runs take about 11 s together on one thread.
        own (16, 15 and 14 levels), 256 elements and 256 runs, random runs,
        and a sustained stream of repeated fields with its rate.
    * - ``test=lookup``
-     - Lookup context after opens and closes at full rate, presence words,
-       scalar widths and a scalar received twice, root types back to back,
+     - Lookup context after opens and closes at full rate, objects ended
+       by close-only records, presence words, scalar widths and a scalar
+       received twice, root types back to back,
        the order in which lines close when a fifth line is needed, unknown
        fields, and random messages.
    * - ``test=layout``

@@ -209,8 +209,8 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        end-group type) closes the current object with no lookup and no
        action of its own. It writes the presence word and pops the context
        as any close does, and can carry eom at the root. ``ogm_lookup``
-       marks it from the stage 1 record flops and passes it on as kind 0
-       without the unknown-field flag. Wire kind 4 without the close mark
+       decodes it into flops as it enters stage 1 and passes it on as kind
+       0 without the unknown-field flag. Wire kind 4 without the close mark
        stays a wire kind mismatch.
      - testbench run test=lookup (root whose last field is a child, levels
        that end together, an empty root, close-only records on fields of

@@ -164,10 +164,10 @@ it at edge 1 and an open pushes it at edge 2, and the next record takes its
 context from the bypass where needed. The field count of a context comes
 from the type header, which arrives one cycle after the push, so it is
 filled in then and bypassed to the compare. A close-only record (close mark
-with wire kind 4) is marked from the stage 1 record flops while the banks
-read. Its descriptor is not used and cannot start a value, and it leaves as
-kind 0 without the unknown-field flag, so the stage 3 units only close its
-object.
+with wire kind 4) is decoded as it enters stage 1, beside the bank address,
+into flops. Its descriptor is read but not used and cannot start a value,
+and it leaves stage 2 as kind 0 without the unknown-field flag, so the
+stage 3 units only close its object.
 
 ``ogm_stack`` holds the open-object stack in flops: for each level the
 object address, its presence word and its open run (field number, slot

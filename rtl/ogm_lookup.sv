@@ -104,6 +104,7 @@ module ogm_lookup #(
   logic         stage1_clk;
   logic [159:0] s1_record;
   logic [4:0]   s1_level;
+  logic         s1_can_start_value;
   logic         s1_close_only;
   logic         s1_continues;
   logic         value_open;
@@ -303,14 +304,11 @@ module ogm_lookup #(
   end
 
   // Mark a record that only closes
-  // It is decoded from the stage 1 flops while the banks read, so it arrives
-  // well ahead of the descriptor. Its descriptor is read but not used, and
-  // must not start a value.
   assign s1_close_only = !s1_beat && !s1_record[144] && s1_record[145] && (s1_record[143:141] == WIRE_END_GROUP);
 
   // Decide whether the next record is a value beat
   assign s1_continues = !s1_record[146] && !s1_record[147]
-                     && (s1_beat || (!s1_record[144] && !s1_close_only && (desc_data[33:31] == KIND_DELIMITED)));
+                     && (s1_beat || (s1_can_start_value && (desc_data[33:31] == KIND_DELIMITED)));
   assign value_next   = s1_valid ? s1_continues : value_open;
 
   always_ff @(posedge clk) begin
@@ -349,6 +347,12 @@ module ogm_lookup #(
   always_ff @(posedge stage1_clk) begin
     s1_record <= in_data;
     s1_level  <= context_level;
+  end
+
+  // Keep opens and close-only records from starting a value
+  // The decision sits in one flop, so the descriptor read meets a single AND.
+  always_ff @(posedge stage1_clk) begin
+    s1_can_start_value <= !in_open && !(in_close && (in_data[143:141] == WIRE_END_GROUP));
   end
 
   // Push the child base

@@ -1,13 +1,14 @@
 Farmington-OGM design review
-=====================
+============================
+
 The plan was reviewed before design work began. Reviewers who had no part in
-the plan took the requirements and the plan, worked concrete cases through it
-step by step and recomputed its budgets, and they reported only faults that
-they could show with a failing case. The first review (DR) covered the plan,
-and the second (SR) covered the plan as fixed after the first. Rows marked LW come from later
-work on the RTL. The fix in
-each row is the one that *Farmington-OGM interface specification* and
-*Farmington-OGM implementation plan* now state.
+the plan took the requirements and the plan, worked concrete cases through
+it step by step and recomputed its budgets, and they reported only faults
+that they could show with a failing case. The first review (DR) covered the
+plan, and the second (SR) covered the plan as fixed after the first. Rows
+marked LW come from later work on the RTL. The fix in each row is the one
+that *Farmington-OGM interface specification* and *Farmington-OGM
+implementation plan* now state.
 
 The budgets that were recomputed and found to meet have no row: descriptor
 read to next address, allocation commit, byte placement, AXI ready fan-out,
@@ -230,9 +231,30 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
      - testbench run test=reset_sweep (overlaps of 0.6 to 1.95 ring cycles
        with an AW, a W or B responses owed, a ring reset from the rise of a
        core reset, both resets with a W offered)
+   * - LW-3
+     - A message whose last field is a submessage could not be built. The
+       child's last record closed the child, and no record was left to
+       close the root with eom, because every record had an action of its
+       own. Each level that ended together needed one more record in the
+       same way.
+     - high
+     - A close-only record (close mark with wire kind 4, the protocol's
+       end-group type) closes the current object with no lookup and no
+       action of its own. It writes the presence word and pops the context
+       as any close does, and can carry eom at the root. ``ogm_lookup``
+       decodes it into flops as it enters stage 1 and passes it on as kind
+       0 without the unknown-field flag. Wire kind 4 without the close mark
+       stays a wire kind mismatch.
+     - testbench run test=lookup (root whose last field is a child, levels
+       that end together, an empty root, close-only records on fields of
+       every kind, runs that a close-only record ends), testbench run
+       test=slowpath (eom on a close-only record below the root, no open
+       object, wire kind 4 without close or on an open), testbench run
+       test=random
 
-Later work that changes the architecture is reviewed in the same way. The
-specification changed the plan in four places, and each change is given in
+Later work that changes the architecture is reviewed in the same way, and
+its rows are numbered CR. The specification changed the plan in four
+places, and each change is given in
 the rows that it fixes: repeated elements are kept in linked element lists
 and built at the message end (DR-5, DR-7, SR-5), the combiner has three lanes
 (DR-3, SR-3) and eight line registers (SR-3), and the AXI valids are no

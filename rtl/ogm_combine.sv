@@ -29,7 +29,9 @@ module ogm_combine (
 );
 
   localparam int LANES = 3;
-  localparam int LINES = 8;
+  localparam int LINES = 12;
+  localparam int REG_BITS = $clog2(LINES);
+  localparam int COUNT_BITS = $clog2(LINES + 1);
   localparam int WAYS = 4;
   localparam int GROUPS = 8;
   localparam int STAGE_ENTRIES = 64;
@@ -49,23 +51,23 @@ module ogm_combine (
     logic [63:0]  pres_word;
   } request_t;
 
-  function automatic logic [7:0] lowest_bit(input logic [7:0] value);
-    lowest_bit = value & (~value + 8'd1);
+  function automatic logic [LINES-1:0] lowest_bit(input logic [LINES-1:0] value);
+    lowest_bit = value & (~value + LINES'(1));
   endfunction
 
-  function automatic logic [2:0] bit_index(input logic [7:0] onehot);
+  function automatic logic [REG_BITS-1:0] bit_index(input logic [LINES-1:0] onehot);
     bit_index = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < LINES; i++) begin
       if (onehot[i]) begin
-        bit_index = bit_index | 3'(i);
+        bit_index = bit_index | REG_BITS'(i);
       end
     end
   endfunction
 
-  function automatic logic [3:0] bit_count(input logic [7:0] value);
+  function automatic logic [COUNT_BITS-1:0] bit_count(input logic [LINES-1:0] value);
     bit_count = '0;
-    for (int i = 0; i < 8; i++) begin
-      bit_count = bit_count + {3'd0, value[i]};
+    for (int i = 0; i < LINES; i++) begin
+      bit_count = bit_count + COUNT_BITS'(value[i]);
     end
   endfunction
 
@@ -118,7 +120,7 @@ module ogm_combine (
 
   // Open ways
   logic [WAYS-1:0]            way_valid;
-  logic [2:0]                 way_reg [WAYS];
+  logic [REG_BITS-1:0]        way_reg [WAYS];
   logic [41:0]                way_tag [WAYS];
   logic [5:0]                 way_age;
   logic [WAYS-1:0]            way_changed;
@@ -144,15 +146,15 @@ module ogm_combine (
   logic [WAYS-1:0]            way_evict;
   logic [1:0]                 new_way [LANES];
   logic [WAYS-1:0]            way_touch;
-  logic [3:0]                 free_count;
+  logic [COUNT_BITS-1:0]      free_count;
   logic [LINES-1:0]           pick_mask;
   logic [LANES-1:0]           slot_taken;
   logic                       drain_line;
-  logic [2:0]                 alloc_reg [LANES];
+  logic [REG_BITS-1:0]        alloc_reg [LANES];
   logic                       regs_short;
   logic                       groups_short;
   logic                       needs_group;
-  logic [2:0]                 target_reg [LANES];
+  logic [REG_BITS-1:0]        target_reg [LANES];
   logic [1:0]                 target_way [LANES];
   logic [LINES-1:0]           close_mask;
   logic [LINES-1:0]           open_mask;
@@ -161,7 +163,7 @@ module ogm_combine (
   // Stage 6
   logic                       merge_valid;
   logic [LANES-1:0]           merge_on;
-  logic [2:0]                 merge_reg [LANES];
+  logic [REG_BITS-1:0]        merge_reg [LANES];
   logic [1:0]                 merge_quarter;
   logic [127:0]               merge_bytes;
   logic [15:0]                merge_mask;
@@ -206,7 +208,7 @@ module ogm_combine (
   logic                       item_exists;
   logic                       item_marker;
   logic [LINES-1:0]           item_onehot;
-  logic [2:0]                 item_reg;
+  logic [REG_BITS-1:0]        item_reg;
   logic [LINES-1:0]           drained;
   logic [LINES-1:0]           rest_old;
   logic [LINES-1:0]           rest_new;
@@ -225,6 +227,11 @@ module ogm_combine (
   logic                       read_go;
   logic                       drain_go;
   logic                       read_pending;
+  logic                       write_pending;
+  logic                       write_load;
+  logic                       write_clk;
+  logic [5:0]                 write_addr;
+  logic [511:0]               write_data;
   logic [SIDE_BITS-1:0]       side_entry [STAGE_ENTRIES];
   logic [SIDE_BITS-1:0]       read_side;
   logic [255:0]               bank_lo_data;
@@ -440,18 +447,19 @@ module ogm_combine (
     for (int slot = 0; slot < LANES; slot++) begin
       pick = lowest_bit(left);
       left = left & ~pick;
-      alloc_reg[slot] = (4'(slot) < free_count) ? bit_index(pick) : item_reg;
+      alloc_reg[slot] = (COUNT_BITS'(slot) < free_count) ? bit_index(pick) : item_reg;
       slot_taken[slot] = (2'(slot) < new_count)
-                         && ((4'(slot) < free_count) || ((4'(slot) == free_count) && drain_line));
+                         && ((COUNT_BITS'(slot) < free_count)
+                             || ((COUNT_BITS'(slot) == free_count) && drain_line));
       if (slot_taken[slot]) begin
         pick_mask[alloc_reg[slot]] = 1'b1;
       end
     end
-    regs_short = {2'd0, new_count} > (free_count + {3'd0, drain_line});
+    regs_short = COUNT_BITS'(new_count) > (free_count + COUNT_BITS'(drain_line));
     for (int reg_index = 0; reg_index < LINES; reg_index++) begin
       alloc_tag[reg_index] = '0;
       for (int slot = 0; slot < LANES; slot++) begin
-        if ((alloc_reg[slot] == 3'(reg_index)) && slot_taken[slot]) begin
+        if ((alloc_reg[slot] == REG_BITS'(reg_index)) && slot_taken[slot]) begin
           alloc_tag[reg_index] = alloc_tag[reg_index] | new_tag[slot];
         end
       end
@@ -582,7 +590,7 @@ module ogm_combine (
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_here[lane] = merge_valid && merge_on[lane] && (merge_reg[lane] == 3'(r));
+        lane_here[lane] = merge_valid && merge_on[lane] && (merge_reg[lane] == REG_BITS'(r));
       end
       for (int b = 0; b < 64; b++) begin
         data_byte[b] = lane_here[0] && (merge_quarter == 2'(b / 16)) && merge_mask[b % 16];
@@ -713,7 +721,7 @@ module ogm_combine (
   assign stage_full = (stage_write - stage_read) == 7'(STAGE_ENTRIES);
   assign bypass_go = stage_empty && line_ready && item_exists;
   assign write_go = !line_ready && item_exists && !stage_full;
-  assign read_go = line_ready && (stage_issue != stage_write);
+  assign read_go = line_ready && !write_pending && (stage_issue != stage_write);
   assign stage_issue_next = (read_pending && !line_ready) ? stage_read : (stage_issue + {6'd0, read_go});
   assign drain_go = bypass_go || write_go;
   assign drain_line = drain_go && !item_marker;
@@ -734,24 +742,48 @@ module ogm_combine (
     end
   end
 
-  assign bank_enable = read_go || (write_go && !item_marker);
-  assign bank_addr = write_go ? stage_write[5:0] : stage_issue[5:0];
+  // Write the banks one edge after the drain, from a register, so that the
+  // bank write data comes straight from flops. A read waits for the write.
+  assign write_load = write_go && !item_marker;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_load;
+    end
+  end
+
+  ogm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= line_store[item_reg];
+    write_addr <= stage_write[5:0];
+  end
+
+  assign bank_enable = read_go || write_pending;
+  assign bank_addr = write_pending ? write_addr : stage_issue[5:0];
 
   ogm_sram_64x256 u_stage_bank_lo (
     .clk   (clk),
     .ce    (bank_enable),
-    .we    (write_go),
+    .we    (write_pending),
     .addr  (bank_addr),
-    .wdata (line_store[item_reg][255:0]),
+    .wdata (write_data[255:0]),
     .rdata (bank_lo_data)
   );
 
   ogm_sram_64x256 u_stage_bank_hi (
     .clk   (clk),
     .ce    (bank_enable),
-    .we    (write_go),
+    .we    (write_pending),
     .addr  (bank_addr),
-    .wdata (line_store[item_reg][511:256]),
+    .wdata (write_data[511:256]),
     .rdata (bank_hi_data)
   );
 

@@ -6,7 +6,7 @@ module ogm_latency_probe;
 
   localparam int FIELD_BOUND = 7;
   localparam int CLOSE_BOUND = 4;
-  localparam int LINES = 8;
+  localparam int LINES = 12;
 
   longint cycle = 0;
   longint last_contention = -1;

@@ -165,6 +165,7 @@ module ogm_tb;
   longint window_records = 0;
   longint window_allocations = 0;
   longint stall_cycles = 0;
+  longint ready_stall_cycles = 0;
   bit count_stalls = 1'b0;
 
   // Chunk supply
@@ -264,6 +265,9 @@ module ogm_tb;
     end
     if (count_stalls && fld_valid && !fld_ready) begin
       stall_cycles++;
+      if (axi_awready && axi_wready) begin
+        ready_stall_cycles++;
+      end
     end
     if (!(fld_valid && !fld_ready)) begin
       if (gen.records.size() > 0 && ($urandom_range(0, 99) >= fld_gap_percent)) begin
@@ -1303,6 +1307,81 @@ module ogm_tb;
     wait_quiet("workload");
     $display("FIGURE cycles %0d", last_completion_cycle - start_cycle);
     phase($sformatf("%0d messages complete", messages_done));
+
+    next_phase("bursts of lines closing faster than one a cycle, fabric ready");
+    load_burst_tables();
+    burst_message();
+  endtask
+
+  // Root 16 of 4,096 bytes with 62 scalar slots and 62 children of 192 bytes
+  task automatic load_burst_tables();
+    tables.set_descriptor(16, make_message_descriptor(KIND_MESSAGE, 0, 1, 100));
+    tables.set_type(1, make_type_header(4096, 3, 170));
+    tables.set_descriptor(100, make_scalar_descriptor(8, 3, 0));
+    for (int j = 1; j <= 62; j++) begin
+      tables.set_descriptor(100 + j, make_scalar_descriptor(64 * j + 16, 3, j));
+      tables.set_descriptor(200 + j, make_message_descriptor(KIND_MESSAGE, 64 * j + 24 + 8 * (j % 4), 2, 700));
+    end
+    tables.set_type(2, make_type_header(192, 3, 3));
+    tables.set_descriptor(700, make_scalar_descriptor(8, 3, 0));
+    tables.set_descriptor(701, make_scalar_descriptor(64, 3, 1));
+    tables.set_descriptor(702, make_bytes_descriptor(128));
+
+    // Write the entries over the ring
+    ring_write(1, 1, {16'h0000, tables.type_header[1]});
+    ring_write(1, 2, {16'h0000, tables.type_header[2]});
+    ring_write(0, 16, {14'h0000, tables.descriptor[16]});
+    for (int i = 100; i <= 162; i++) begin
+      ring_write(0, i, {14'h0000, tables.descriptor[i]});
+    end
+    for (int i = 201; i <= 262; i++) begin
+      ring_write(0, i, {14'h0000, tables.descriptor[i]});
+    end
+    for (int i = 700; i <= 702; i++) begin
+      ring_write(0, i, {14'h0000, tables.descriptor[i]});
+    end
+    tables.copy_to(model);
+    gen.use_tables(tables);
+    repeat (10) @(posedge ring_clk);
+    phase("burst tables loaded");
+  endtask
+
+  // Three children a repetition, each with an 8-byte value, between runs of scalars
+  task automatic burst_message();
+    int j = 1;
+    longint writes_before = writes_total;
+    longint records_before = records_accepted;
+    longint from_cycle;
+    b_delay_min = 0;
+    b_delay_max = 4;
+    stall_cycles = 0;
+    ready_stall_cycles = 0;
+    count_stalls = 1'b1;
+    from_cycle = cycle;
+    gen.open(16);
+    for (int repetition = 0; repetition < 40; repetition++) begin
+      gen.scalar(1, {$urandom(), $urandom()});
+      for (int child = 0; child < 3; child++) begin
+        gen.open(100 + j);
+        gen.value(2, 8, 1'b1);
+        j = (j == 62) ? 1 : j + 1;
+      end
+      for (int i = 0; i < 7; i++) begin
+        gen.scalar(0, {$urandom(), $urandom()});
+      end
+    end
+    gen.scalar(0, {$urandom(), $urandom()}, 1'b1, 1'b1);
+    expect_status(last_message(), 16'h0000, "burst message");
+    wait_records_sent();
+    count_stalls = 1'b0;
+    wait_quiet("burst message");
+    phase($sformatf("%0d records in %0d cycles, %0d held with the fabric ready, %0d held in all, %0d writes",
+                    records_accepted - records_before, last_accept_cycle - from_cycle, ready_stall_cycles,
+                    stall_cycles, writes_total - writes_before));
+    if (ready_stall_cycles > 0) begin
+      fail($sformatf("record stream held %0d cycles with the fabric ready", ready_stall_cycles));
+    end
+    b_delay_max = 0;
   endtask
 
   task automatic test_repeated();

@@ -177,10 +177,10 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        for two records, and three lines closing every five records need six
        bank cycles.
      - high
-     - A third lane carries presence words. The combiner has eight line
-       registers, of which at most four are open. Closed lines go straight to
-       the AXI slice when the banks are empty, and bank reads have priority
-       while the AXI slice can take them.
+     - Revised by AC-1. A third lane carries presence words. The combiner
+       has eight line registers, of which at most four are open. Closed
+       lines go straight to the AXI slice when the banks are empty, and bank
+       reads have priority while the AXI slice can take them.
      - testbench run test=workload, model combiner
    * - SR-4
      - Nothing supplied the type of the root object.
@@ -198,10 +198,30 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        message-end build (``pend_hold``) replaces the close hold of DR-5 and
        DR-7.
      - testbench run test=repeated, testbench run test=random
+   * - AC-1
+     - Root 16 (4,096 bytes) took 40 repetitions of a scalar, three opens of
+       a 192-byte child each followed by an 8-byte value with close, and
+       seven scalars. That closes about 0.7 lines a record, but nine lines
+       in six records during each burst. With the fabric ready, closed lines
+       went only straight to AXI, one a cycle, and the four registers beyond
+       the open lines ran out, so ``fld_ready`` was low in 78 of 640
+       cycles. The staging banks cannot absorb the burst, because each line
+       through them costs a write and a read of their single port.
+     - high
+     - The combiner has twelve line registers, of which at most four are
+       open, so a burst that closes up to six lines more than it has cycles
+       is absorbed. A line bound for the banks passes through a write
+       register, and the banks are written from it at the next edge, so the
+       larger register select stays off the bank write data. Close order,
+       markers and the bypass timing are unchanged.
+     - testbench run test=workload (the case above with B responses within
+       4 cycles, no held cycle with the fabric ready, memory compared),
+       field latency script on the RTL
 
 Later work that changes the architecture is reviewed in the same way. The
 specification changed the plan in four places, and each change is given in
 the rows that it fixes: repeated elements are kept in linked element lists
 and built at the message end (DR-5, DR-7, SR-5), the combiner has three lanes
-(DR-3, SR-3) and eight line registers (SR-3), and the AXI valids are no
-longer ANDed with the reset (DR-9, DR-10, SR-2).
+(DR-3, SR-3) and twelve line registers (SR-3, AC-1), and the AXI valids are no
+longer ANDed with the reset (DR-9, DR-10, SR-2). Rows from AC-1 on are
+architecture changes made after design work began.

@@ -495,6 +495,11 @@ cycle. The stream is held (``fld_ready`` low) only for the following:
 - a table write over the ring: up to four cycles;
 - no chunk left, the write staging store near full (the AXI fabric holds
   ``axi_awready`` or ``axi_wready`` low), or the completion queue full;
+- a burst of records that closes lines faster than one a cycle, the rate at
+  which closed lines leave. The line store holds twelve lines, at most four
+  of them open, so a burst that closes up to six lines more than it has
+  cycles passes with no hold, and a longer one is held until lines have
+  left, even with the fabric ready;
 - reset.
 
 A record accepted at edge 0 has its bytes in the block's line store by edge

@@ -182,14 +182,31 @@ and the state machine that builds the arrays at a message end.
 Throughput
 ~~~~~~~~~~
 
-Every stage takes one record a cycle. The combiner has eight line
+Every stage takes one record a cycle. The combiner has twelve line
 registers, of which at most four are open. A lane request that misses the
 open lines takes a free register. When five would be open, the least
-recently used open line is closed. Closed lines leave one a cycle, straight
-to the AXI slice when the staging banks are empty, else through the banks.
-The banks are single-ported, so a bank write and a bank read cannot share a
-cycle. Bank reads have priority while the AXI slice is free, writes
-otherwise.
+recently used open line is closed. A closed line keeps its register until it
+leaves, two cycles after the decision that closes it at the earliest, when
+its last merge has landed. Closed lines leave one a cycle in close order,
+straight to the AXI slice when the staging banks are empty, else through the
+banks. The banks are single-ported, so a bank write and a bank read cannot
+share a cycle. Bank reads have priority while the AXI slice is free, writes
+otherwise. A line bound for the banks is copied into a write register as it
+leaves its line register, and the banks are written from that register at
+the next edge, so the bank write data comes straight from flops. A bank
+read waits for that write.
+
+The line registers are sized for bursts of closing lines with the fabric
+ready. The AXI port takes one line a cycle, and the banks cannot add to that,
+because a line that goes through them costs a write and a read of the single
+port. Opens with short values close lines faster than that: an open and an
+8-byte value with close touch three new lines in two records (the parent's
+pointer line, the child's slot line and the value's line). While such a burst
+lasts, the closed lines waiting grow by one for each line beyond one a
+cycle, and two more are still between their close and their departure. A
+burst that closes E lines more than it has cycles therefore needs 4 + 2 + E
+registers, and twelve take E up to 6 without a hold. Beyond that
+``comb_hold`` holds the stream until lines have left.
 
 Floorplan
 ---------

@@ -55,7 +55,10 @@ The twelve runs take about 11 s together on one thread.
      - 330 messages of nested opens and short strings at full rate with no
        back-pressure. It prints the sustained rate over a 2,000-cycle window
        (``fields_per_kcycle``, ``allocs_per_kcycle``) and fails below 1,000
-       each, and gives the activity for power.
+       each, and gives the activity for power. Then one message whose
+       bursts of opens with short values close nine lines in six records,
+       with B responses within 4 cycles, which fails on any cycle of
+       ``fld_ready`` low with both AXI readies high.
    * - ``test=repeated``
      - Runs of one element closed at once, runs across children, a run open
        at every stack level while the levels below it write runs of their
@@ -129,7 +132,7 @@ close time above 4 cycles.
      - Value (core cycles)
      - Bound
    * - ``field_latency_cycles``
-     - 7 (5,940 records in ``test=workload`` alone)
+     - 7 (6,501 records in ``test=workload`` alone)
      - 7
    * - ``element_latency_cycles``
      - 5

@@ -514,7 +514,12 @@ cycle. The stream is held (``fld_ready`` low) only for the following:
   and 3 cycles more;
 - a table write over the ring: up to four cycles;
 - no chunk left, or the write staging store near full (the AXI fabric holds
-  a ready low, or lines close faster than one a cycle);
+  a ready low);
+- a burst of records that closes lines faster than one a cycle, the rate at
+  which closed lines leave. The line store holds twelve lines, at most four
+  of them open, so a burst that closes up to six lines more than it has
+  cycles passes with no hold, and a longer one is held until lines have
+  left, even with the fabric ready;
 - the completion queue full: the stream is held while 7 of the queue's 8
   entries wait for their last B response or for ``cpl_ready``, besides the
   2 completions in the port's output registers;

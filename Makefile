@@ -289,16 +289,18 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/ogm.toml -j $(THREADS) --early $< --out $(BUILD_DIR)/signoff_early 2>&1 | tee $(LOG_DIR)/signoff_early.log
 
 # Continuous integration
-# The function groups need only the sources, so they run beside the flow on
-# CI_JOBS cores, and their log is printed when both have ended. The target
-# fails if either failed. The flow runs under -j2 so that the grid check
-# runs beside placement, and the early run and the floorplan check read the
-# placed database side by side.
+# The function groups and the ring node testbench need only the sources, so
+# they run beside the flow on CI_JOBS cores, and their log is printed when
+# both have ended. The target fails if either failed. The flow runs under -j2
+# so that the grid check runs beside placement, and the early run and the
+# floorplan check read the placed database side by side.
 CI_JOBS ?= 4
 ci:
 	@mkdir -p $(LOG_DIR)
-	signoff run signoff/ogm.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD_DIR)/signoff_function > $(LOG_DIR)/signoff_function.log 2>&1 & function_pid=$$!; \
+	( status=0; tests/run_ring.sh || status=1; \
+	  signoff run signoff/ogm.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD_DIR)/signoff_function || status=1; \
+	  exit $$status ) > $(LOG_DIR)/signoff_function.log 2>&1 & function_pid=$$!; \
 	flow=0; { $(MAKE) -j2 place && $(MAKE) -j2 early check; } || flow=$$?; \
 	function=0; wait $$function_pid || function=$$?; \
 	cat $(LOG_DIR)/signoff_function.log; \

@@ -97,6 +97,19 @@ The twelve runs take about 11 s together on one thread.
        throttles on every port, a core reset, a ring reset and a chunk size
        change.
 
+Ring node testbench
+-------------------
+
+``tests/ring_tb.sv`` drives ``ogm_ring`` alone, with a stand-in for the
+lookup unit that takes table writes after a delay you can set or holds them,
+and with the status inputs driven directly. It checks forwarding, control and
+table writes, busy answers, bursts of commands at three clock ratios, status
+reads, short and long frames, and ring and core resets while a command
+crosses. ``tests/run_ring.sh`` builds it with Verilator (or Icarus Verilog
+with ``SIM=iverilog``) and passes when the last line is ``ring_tb: PASS``.
+``make ci`` runs it beside the sign-off groups, and a failure fails the
+target.
+
 Latency measurement
 -------------------
 

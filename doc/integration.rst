@@ -436,8 +436,10 @@ own controller port, to reach all eight.
 
 A write to a slice that follows the previous write to the same slice by fewer
 than 8 ``ring_clk`` cycles can be answered busy (op 5), and nothing is then
-written. Repeat it. Status reads return values at most about 10 ring cycles
-old, and the ID register of each slice reads 0x4F474D.
+written. Repeat it. A status read returns one value in W1 to W3, at most 11
+ring cycles old when its W0 reaches the slice, but MESSAGES, SLOW and CHUNKS
+can read 0 for up to 8 ring cycles after a ring reset. The ID register of
+each slice reads 0x4F474D.
 
 Load the tables with no message in flight. A table write briefly stops
 record acceptance, and a record that meets a write to the entry that it reads

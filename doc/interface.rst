@@ -474,8 +474,11 @@ firmware loads tables with no message in flight.
      -
      - 0x4F474D
 
-Status is copied to the ring side continuously through a handshake, so a
-read returns a value at most about 10 ring cycles old.
+Status is copied to the ring side continuously through a handshake. A read
+takes the register once, when its W0 enters the node, so W1 to W3 always come
+from one value, and that value is at most 11 ring cycles old at that moment.
+For up to 8 ring cycles after a ring reset ends, MESSAGES, SLOW and CHUNKS
+can read 0.
 
 Pass-through
 ------------

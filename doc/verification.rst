@@ -86,9 +86,10 @@ The twelve runs take about 11 s together on one thread.
        with responses owed, in the cycle of each handshake, and at random
        points, with an access in the first cycle after each reset.
    * - ``test=ring``
-     - Status reads, packets for other nodes, truncated packets,
-       back-to-back and busy writes, table writes during traffic, and a ring
-       reset of minimum length.
+     - Status reads, reads placed so that every status update falls inside
+       one while MESSAGES carries into bit 16, packets for other nodes,
+       truncated packets, back-to-back and busy writes, table writes during
+       traffic, and a ring reset of minimum length.
    * - ``test=reset_sweep``
      - Both resets at minimum length from random traffic, then each reset
        swept across a ring write crossing to ``core_clk``.
@@ -104,8 +105,9 @@ Ring node testbench
 lookup unit that takes table writes after a delay you can set or holds them,
 and with the status inputs driven directly. It checks forwarding, control and
 table writes, busy answers, bursts of commands at three clock ratios, status
-reads, short and long frames, and ring and core resets while a command
-crosses. ``tests/run_ring.sh`` builds it with Verilator (or Icarus Verilog
+reads, reads of registers that carry into bit 16 every few cycles (each must
+return a value that the register held), short and long frames, and ring and
+core resets while a command crosses. ``tests/run_ring.sh`` builds it with Verilator (or Icarus Verilog
 with ``SIM=iverilog``) and passes when the last line is ``ring_tb: PASS``.
 ``make ci`` runs it beside the sign-off groups, and a failure fails the
 target.

@@ -53,8 +53,8 @@ module ogm_ring (
 
   logic        capture_active;
   logic        read_active;
-  logic [1:0]  status_select;
   logic [47:0] status_word;
+  logic [47:0] read_value;
   logic [15:0] status_slice;
 
   logic [1:0]  command_op;
@@ -93,7 +93,7 @@ module ogm_ring (
 
   // Select the status register
   always_comb begin
-    case (status_select)
+    case (word_index[1:0])
       2'd0:    status_word = {16'd0, snapshot_messages};
       2'd1:    status_word = {16'd0, snapshot_slow};
       2'd2:    status_word = {39'd0, snapshot_chunks};
@@ -103,9 +103,9 @@ module ogm_ring (
 
   always_comb begin
     case (position[1:0])
-      2'd1:    status_slice = status_word[15:0];
-      2'd2:    status_slice = status_word[31:16];
-      default: status_slice = status_word[47:32];
+      2'd1:    status_slice = read_value[15:0];
+      2'd2:    status_slice = read_value[31:16];
+      default: status_slice = read_value[47:32];
     endcase
   end
 
@@ -154,15 +154,17 @@ module ogm_ring (
   end
 
   // Classify the packet at its first word
+  // A read takes the register value once, at W0, because the snapshot can
+  // change between W1 and W2 and a mix of two values tears at a carry.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n_sync) begin
       capture_active <= 1'b0;
       read_active    <= 1'b0;
-      status_select  <= 2'd0;
+      read_value     <= '0;
     end else if (first_word) begin
       capture_active <= command_accept;
       read_active    <= (word_hop == HOP_LOCAL) && (word_op == OP_READ_STATUS);
-      status_select  <= word_index[1:0];
+      read_value     <= status_word;
     end
   end
 

@@ -2336,6 +2336,149 @@ module ogm_tb;
     end
   endtask
 
+  // Status reads across a carry into bit 16
+  // The bench cannot see the status loop, so it finds the loop's period and
+  // phase from the values that reads return while MESSAGES counts every cycle,
+  // then places reads so that every snapshot update falls between W1 and W2.
+  bit carry_capture = 1'b0;
+  bit [15:0] carry_words [$];
+  longint count_cycle [longint];
+  longint count_seen = -1;
+  longint carry_previous = 0;
+
+  always @(posedge ring_clk) begin
+    if (carry_capture && ring_out_frame === 1'b1) begin
+      carry_words.push_back(ring_out_data);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (carry_capture && messages_done != count_seen) begin
+      count_seen = messages_done;
+      count_cycle[messages_done] = cycle;
+    end
+  end
+
+  // Send reads of MESSAGES with their W0 at first_edge + k * period, and return the core cycle of each value
+  task automatic carry_reads(longint first_edge, int period, int reads, output longint sampled [$]);
+    bit [47:0] value;
+    @(negedge ring_clk);
+    if (ring_tx.size() != 0 || first_edge <= ring_edge) begin
+      fail("status reads across a carry not scheduled");
+    end
+    carry_words.delete();
+    for (longint slot = ring_edge + 1; slot < first_edge; slot++) begin
+      ring_tx.push_back({1'b0, 16'($urandom())});
+      ring_tx_position.push_back(-1);
+    end
+    for (int k = 0; k < reads; k++) begin
+      ring_tx.push_back({1'b1, 3'd0, 3'd3, 10'd0});
+      ring_tx_position.push_back(-1);
+      for (int i = 1; i < period; i++) begin
+        ring_tx.push_back({i < 4, 16'($urandom())});
+        ring_tx_position.push_back(-1);
+      end
+    end
+    sampled.delete();
+    for (int k = 0; k < reads; k++) begin
+      while (carry_words.size() < 4 * (k + 1)) begin
+        @(posedge ring_clk);
+        if (ring_edge > first_edge + period * reads + 20) begin
+          fail("status read across a carry never came back");
+        end
+      end
+      value = {carry_words[4 * k + 3], carry_words[4 * k + 2], carry_words[4 * k + 1]};
+      if (carry_words[4 * k] !== {3'd7, 3'd3, 10'd0}) begin
+        fail($sformatf("status read across a carry answered 0x%04h", carry_words[4 * k]));
+      end
+      if (value > messages_done || value < carry_previous) begin
+        fail($sformatf("MESSAGES read 0x%012h after 0x%012h, with 0x%0h completions seen", value, carry_previous,
+                       messages_done));
+      end
+      if (!count_cycle.exists(value)) begin
+        fail($sformatf("MESSAGES read 0x%012h, a count the bench did not see", value));
+      end
+      carry_previous = value;
+      sampled.push_back(count_cycle[value]);
+    end
+  endtask
+
+  task automatic carry_phase();
+    longint sampled [$];
+    longint start;
+    longint shortest = 1 << 30;
+    int period = 0;
+    int residue = -1;
+    int learn_messages = 2500;
+
+    // Count to 2,500 below the carry
+    carry_capture = 1'b1;
+    carry_previous = 0;
+    for (longint i = messages_done; i < 64'h0FFFF - learn_messages; i++) begin
+      gen.open(ROOT_SCALAR, 1'b1, 1'b1);
+    end
+    wait_quiet("count to the carry", 200000);
+
+    // Measure the loop period with reads closer than it
+    for (int i = 0; i < learn_messages; i++) begin
+      gen.open(ROOT_SCALAR, 1'b1, 1'b1);
+    end
+    wait_cycles(100);
+    carry_reads(ring_edge + 3, 5, 10, sampled);
+    for (int k = 1; k < sampled.size(); k++) begin
+      if (sampled[k] - sampled[k - 1] >= 16 && sampled[k] - sampled[k - 1] < shortest) begin
+        shortest = sampled[k] - sampled[k - 1];
+      end
+    end
+    period = int'((shortest + 4) / 8);
+
+    // Find the phase where two updates fall between reads one cycle longer than it
+    if (period >= 5 && period <= 12) begin
+      start = ring_edge + 3;
+      carry_reads(start, period + 1, 2 * period + 1, sampled);
+      for (int k = 1; k < sampled.size() && residue < 0; k++) begin
+        if ((sampled[k] - sampled[k - 1] + 4 * period) / (8 * period) == 2) begin
+          residue = int'((start + (k - 1) * (period + 1)) % period);
+        end
+      end
+    end
+    if (residue < 0) begin
+      fail($sformatf("status loop phase not found (period %0d ring cycles)", period));
+    end
+    phase($sformatf("status loop of %0d ring cycles, updates between W1 and W2 of reads sent at phase %0d", period,
+                    residue));
+
+    // Hold MESSAGES at 0xFFFF, then let it carry while every update splits a read
+    wait_quiet("below the carry");
+    for (longint i = messages_done; i < 64'h0FFFF; i++) begin
+      gen.open(ROOT_SCALAR, 1'b1, 1'b1);
+    end
+    wait_quiet("below the carry");
+    cpl_hold = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      gen.open(ROOT_SCALAR, 1'b1, 1'b1);
+    end
+    wait_cycles(100);
+    start = ring_edge + 3 + period;
+    start = start - (start % period) + residue;
+    fork
+      carry_reads(start, period, 12, sampled);
+      begin
+        while (ring_edge < start + 4 * period) begin
+          @(posedge ring_clk);
+        end
+        cpl_hold = 1'b0;
+      end
+    join
+    wait_quiet("carry");
+    if (messages_done <= 64'h0FFFF || carry_previous <= 64'h0FFFF) begin
+      fail($sformatf("MESSAGES did not carry into bit 16 during the reads (0x%0h read)", carry_previous));
+    end
+    carry_capture = 1'b0;
+    count_cycle.delete();
+    phase($sformatf("MESSAGES read across its carry, last 0x%0h", carry_previous));
+  endtask
+
   task automatic test_ring();
     bit lost;
     bit [16:0] response [4];
@@ -2346,6 +2489,9 @@ module ogm_tb;
 
     next_phase("status reads");
     check_status("start");
+
+    next_phase("status reads across a carry into bit 16");
+    carry_phase();
 
     next_phase("packets for other nodes pass unchanged");
     for (int hop = 1; hop <= 7; hop++) begin

@@ -39,6 +39,12 @@ module ring_tb;
   logic [15:0] out_words [$];
   logic [9:0]  done [$];
   int          out_cycles [$];
+  bit          counting = 1'b0;
+  int          core_cycle = 0;
+  int          w0_core_cycle = 0;
+  logic [31:0] message_history [$];
+  logic [31:0] slow_history [$];
+  int          read_age_max = 0;
 
   // Clocks, asynchronous to each other
   realtime     core_half_period = 0.625;
@@ -47,6 +53,21 @@ module ring_tb;
   always #5.0013 ring_clk = ~ring_clk;
 
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Count the status registers in steps that carry into bit 16 every few cycles
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (counting) begin
+      stat_messages <= stat_messages + 32'h0000_1001;
+      stat_slow     <= stat_slow + 32'h0000_0E03;
+      message_history.push_back(stat_messages + 32'h0000_1001);
+      slow_history.push_back(stat_slow + 32'h0000_0E03);
+      if (message_history.size() > 1000) begin
+        void'(message_history.pop_front());
+        void'(slow_history.pop_front());
+      end
+    end
+  end
 
   ogm_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -157,6 +178,10 @@ module ring_tb;
       end
       ring_in_frame = 1'b1;
       ring_in_data  = word;
+      if (i == 0) begin
+        @(posedge ring_clk);
+        w0_core_cycle = core_cycle;
+      end
     end
     ring_idle(1);
   endtask
@@ -248,6 +273,43 @@ module ring_tb;
   task automatic read_status(input string name, input logic [1:0] index, input logic [47:0] value);
     send_frame(header(3'd0, 3'd3, {8'd0, index}), 48'h5555_AAAA_0F0F, 4);
     expect_frame(name, header(3'd7, 3'd3, {8'd0, index}), value, 4);
+  endtask
+
+  // Read a counting register and check that the value is one it held
+  // The age is counted in core cycles from the edge that samples W0.
+  task automatic read_counting(input string name, input logic [1:0] index);
+    logic [47:0] value;
+    int          timeout;
+    int          age;
+    bit          held;
+    logic [31:0] candidate;
+    send_frame(header(3'd0, 3'd3, {8'd0, index}), 48'h5555_AAAA_0F0F, 4);
+    timeout = 0;
+    while (out_words.size() < 4 && timeout < 20) begin
+      @(negedge ring_clk);
+      timeout = timeout + 1;
+    end
+    if (out_words.size() != 4 || out_words[0] !== header(3'd7, 3'd3, {8'd0, index})) begin
+      fail($sformatf("%s: no read response", name));
+      flush_output();
+      return;
+    end
+    value = {out_words[3], out_words[2], out_words[1]};
+    flush_output();
+    held = 1'b0;
+    age = 0;
+    for (int i = message_history.size() - 1; i >= 0 && !held; i--) begin
+      candidate = (index == 2'd0) ? message_history[i] : slow_history[i];
+      if (value === {16'd0, candidate}) begin
+        held = 1'b1;
+        age = message_history.size() - 1 - i - (core_cycle - w0_core_cycle);
+      end
+    end
+    if (!held) begin
+      fail($sformatf("%s: read 0x%012h, a value the register never held", name, value));
+    end else if (age > read_age_max) begin
+      read_age_max = age;
+    end
   endtask
 
   // Check that exactly the commands answered done reach the table
@@ -393,6 +455,24 @@ module ring_tb;
     stat_messages = 32'h8765_4321;
     ring_idle(20);
     read_status("status update", 2'd0, 48'h0000_8765_4321);
+
+    // Read registers that carry into bit 16 every few core cycles
+    $display("ring_tb: status reads while counting");
+    stat_messages = 32'h0000_F000;
+    stat_slow = 32'h0003_F800;
+    counting = 1'b1;
+    ring_idle(20);
+    for (int k = 0; k < 120; k++) begin
+      read_counting("counting", 2'(k % 2));
+      ring_idle(k % 7);
+    end
+    counting = 1'b0;
+    stat_messages = 32'h8765_4321;
+    stat_slow = 32'h0BAD_CAFE;
+    $display("ring_tb: status reads at most %0d core cycles old at W0", read_age_max);
+    if (read_age_max > 88) begin
+      fail($sformatf("status read %0d core cycles old, over 11 ring cycles", read_age_max));
+    end
 
     // Handle short, long and foreign frames
     $display("ring_tb: framing");

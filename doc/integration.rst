@@ -434,12 +434,15 @@ downstream of the controller with hop k - 1, and one chain reaches at most
 seven slices. Connect the eight slices as two chains of four, each from its
 own controller port, to reach all eight.
 
-A write to a slice that follows the previous write to the same slice by fewer
-than 8 ``ring_clk`` cycles can be answered busy (op 5), and nothing is then
-written. Repeat it. A status read returns one value in W1 to W3, at most 11
-ring cycles old when its W0 reaches the slice, but MESSAGES, SLOW and CHUNKS
-can read 0 for up to 8 ring cycles after a ring reset. The ID register of
-each slice reads 0x4F474D.
+A write to a slice that comes within 8 ``ring_clk`` cycles of the end of the
+previous write to the same slice can be answered busy (op 5), and nothing is
+then written. Every write is answered busy while a table write waits in the
+slice's core, which it does while the record stream is held, for example by a
+full completion queue, and a ring reset does not end the wait. Repeat a busy
+write. A status read returns one value in W1 to W3, at most 11 ring cycles
+old when its W0 reaches the slice, but MESSAGES, SLOW and CHUNKS can read 0
+for up to 8 ring cycles after a ring reset. The ID register of each slice
+reads 0x4F474D.
 
 Load the tables with no message in flight. A table write briefly stops
 record acceptance, and a record that meets a write to the entry that it reads

@@ -422,7 +422,8 @@ later, changing only what the next table says.
    * - 0
      - Write descriptor index[9:0] with data[33:0]
      - op 4 (done), or op 5 (busy) if the previous command is still
-       crossing to ``core_clk``, in which case nothing is written
+       crossing to ``core_clk`` or a table write still waits in the core,
+       in which case nothing is written
    * - 1
      - Write type header index[7:0] with data[31:0]
      - as op 0
@@ -439,9 +440,12 @@ later, changing only what the next table says.
 A command applies only if all four words arrive with the frame high.
 Packets are separated by at least one word with the frame low. A
 write reaches ``core_clk`` through a four-phase handshake, about 3 ring
-cycles and 4 core cycles, so a packet that follows the previous write to
-this node by fewer than 8 ring cycles can be answered busy. A table write
-takes up to four cycles of record acceptance, so a record that meets a table write
+cycles and 4 core cycles, so a write whose W0 arrives within 8 ring cycles
+of the previous write's W3 can be answered busy. A table write waits
+in the core until the lookup takes it, which can last as long as the record
+stream is held with records in the lookup. Every write to the node in that
+time is answered busy, even after a ring reset alone. A table write takes up
+to four cycles of record acceptance, so a record that meets a table write
 on the same entry reads either the old or the new entry. To avoid that,
 firmware loads tables with no message in flight.
 

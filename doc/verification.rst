@@ -44,7 +44,7 @@ goes and ends with ``BENCH PASS``.
 Runs
 ----
 
-The twelve runs take about 11 s together on one thread.
+The twelve runs take about 13 s together on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,8 @@ The twelve runs take about 11 s together on one thread.
      - Status reads, reads placed so that every status update falls inside
        one while MESSAGES carries into bit 16, packets for other nodes,
        truncated packets, back-to-back and busy writes, table writes during
-       traffic, and a ring reset of minimum length.
+       traffic, a ring reset while a table write waits in the core behind a
+       full completion queue, and a ring reset of minimum length.
    * - ``test=reset_sweep``
      - Both resets at minimum length from random traffic, then each reset
        swept across a ring write crossing to ``core_clk``.

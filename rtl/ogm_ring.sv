@@ -62,6 +62,7 @@ module ogm_ring (
   logic [33:0] command_data;
   logic        command_request;
   logic        command_ack_ring;
+  logic        tbl_valid_ring;
   logic        command_busy;
 
   logic        status_request;
@@ -87,7 +88,7 @@ module ogm_ring (
   assign first_word   = in_frame && (position == 3'd0);
   assign data_word    = in_frame && (position != 3'd0) && !position[2];
   assign command_word = (word_hop == HOP_LOCAL) && (word_op <= OP_WRITE_CONTROL);
-  assign command_busy = command_request || command_ack_ring;
+  assign command_busy = command_request || command_ack_ring || tbl_valid_ring;
   assign command_accept = first_word && command_word && !command_busy;
   assign capture_done = capture_active && data_word && (position == LAST_WORD);
 
@@ -228,6 +229,14 @@ module ogm_ring (
     .clk (ring_clk),
     .d   (command_ack),
     .q   (command_ack_ring)
+  );
+
+  // A ring reset alone clears the request but not a table write that the
+  // core still holds, so the ring side stays busy until the core lets it go.
+  ogm_sync #(.WIDTH(1)) u_tbl_valid_sync (
+    .clk (ring_clk),
+    .d   (tbl_valid),
+    .q   (tbl_valid_ring)
   );
 
   ogm_sync #(.WIDTH(1)) u_status_request_sync (

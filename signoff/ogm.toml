@@ -66,6 +66,11 @@ scheme = "synchroniser"
 from = ["u_ring.command_request_reg", "u_ring.command_ack_reg", "u_ring.status_request_reg", "u_ring.status_ack_reg"]
 reason = "four-phase request and acknowledge, each through ogm_sync in the receiving domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.tbl_valid_reg"]
+reason = "level, high while the core holds a table write; through ogm_sync on ring_clk, where it only holds the node busy"
+
 # Held command and status words
 [[crossing]]
 scheme = "qualified"

@@ -2573,6 +2573,54 @@ module ogm_tb;
     wait_quiet("writes in traffic");
     calm_traffic();
 
+    next_phase("ring reset while a table write waits in the core");
+    begin
+      bit [33:0] first = make_scalar_descriptor(16, 0, 2);
+      bit [33:0] second = make_scalar_descriptor(20, 0, 3);
+      bit second_done;
+      bit [7:0] first_value = 8'($urandom_range(1, 255));
+      bit [7:0] second_value = 8'($urandom_range(1, 255));
+
+      // Fill the completion queue so that the lookup holds the next table write
+      cpl_hold = 1'b1;
+      for (int i = 0; i < 200; i++) begin
+        gen.open(ROOT_SCALAR, 1'b1, 1'b1);
+      end
+      wait_cycles(400);
+      if (fld_ready !== 1'b0 || records_waiting() == 0) begin
+        fail("record stream not held by a full completion queue");
+      end
+      write_descriptor(BASE_NARROW + 2, first);
+
+      // Reset the ring alone, then write while the first write still waits
+      wait_cycles($urandom_range(10, 200));
+      ring_reset_pulse(4);
+      wait_cycles($urandom_range(40, 100));
+      ring_packet({3'd0, 3'd0, 10'(BASE_NARROW + 3)}, {14'h0, second}, 4, lost, response);
+      if (lost || !write_answer_valid({3'd0, 3'd0, 10'(BASE_NARROW + 3)}, {14'h0, second})) begin
+        fail($sformatf("write after a ring reset answered 0x%05h", response[0]));
+      end
+      second_done = (response[0][12:10] == 3'd4);
+      cpl_hold = 1'b0;
+      wait_quiet("held table write");
+
+      // Repeat a busy write, then check that both writes reached the table
+      if (!second_done) begin
+        ring_write(0, BASE_NARROW + 3, {14'h0, second});
+      end
+      tables.set_descriptor(BASE_NARROW + 3, second);
+      tables.copy_to(model);
+      gen.use_tables(tables);
+      gen.open(ROOT_NARROW);
+      gen.scalar(2, {56'h0, first_value});
+      gen.scalar(3, {56'h0, second_value}, 1'b1, 1'b1);
+      wait_quiet("writes after a ring reset");
+      if (second_done) begin
+        fail("write while a table write waited in the core answered done");
+      end
+      phase("write after a ring reset answered busy while the previous table write waited, applied on repeat");
+    end
+
     next_phase("ring reset of minimum length in mid-traffic");
     for (int i = 0; i < 6; i++) begin
       random_traffic(10);

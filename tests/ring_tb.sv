@@ -497,9 +497,14 @@ module ring_tb;
     wait (tbl_valid);
     pulse_ring_reset();
     read_status("first after ring reset 1", 2'd3, BLOCK_ID);
+    send_frame(header(3'd0, 3'd0, 10'h024), 48'h0000_0024_0024, 4);
+    expect_frame("held after ring reset 1", header(3'd7, 3'd5, 10'h024), 48'h0000_0024_0024, 4);
+    send_frame(header(3'd0, 3'd2, 10'h000), 48'h0000_0000_0100, 4);
+    expect_frame("held control after ring reset 1", header(3'd7, 3'd5, 10'h000), 48'h0000_0000_0100, 4);
     take_enable = 1'b1;
     expect_table("ring reset 1", 1'b0, 10'h020, 34'h0_0020_0020);
     expect_no_table("ring reset 1");
+    expect_chunk_size("held control after ring reset 1", 13'h0800);
     write_table("recover ring reset 1", 3'd0, 10'h021, 34'h0_0021_0021);
 
     // Reset the ring alone just after the request rises

@@ -435,7 +435,8 @@ later, changing only what the next table says.
    * - 0
      - Write descriptor index[9:0] with data[33:0]
      - op 4 (done), or op 5 (busy) if the previous command is still
-       crossing to ``core_clk``, in which case nothing is written
+       crossing to ``core_clk`` or a table write still waits in the core,
+       in which case nothing is written
    * - 1
      - Write type header index[7:0] with data[31:0]
      - as op 0
@@ -455,9 +456,12 @@ Index and data bits that an op does not name are ignored.
 A command applies only if all four words arrive with the frame high.
 Packets are separated by at least one word with the frame low. A
 write reaches ``core_clk`` through a four-phase handshake, about 3 ring
-cycles and 4 core cycles, so a packet that follows the previous write to
-this node by fewer than 8 ring cycles can be answered busy. A table write
-takes up to four cycles of record acceptance, so a record that meets a table write
+cycles and 4 core cycles, so a write whose W0 arrives within 8 ring cycles
+of the previous write's W3 can be answered busy. A table write waits
+in the core until the lookup takes it, which can last as long as the record
+stream is held with records in the lookup. Every write to the node in that
+time is answered busy, even after a ring reset alone. A table write takes up
+to four cycles of record acceptance, so a record that meets a table write
 on the same entry reads either the old or the new entry. To avoid that,
 firmware loads tables with no message in flight.
 
@@ -494,8 +498,11 @@ firmware loads tables with no message in flight.
      -
      - 0x4F474D
 
-Status is copied to the ring side continuously through a handshake, so a
-read returns a value at most about 10 ring cycles old.
+Status is copied to the ring side continuously through a handshake. A read
+takes the register once, when its W0 enters the node, so W1 to W3 always come
+from one value, and that value is at most 11 ring cycles old at that moment.
+For up to 8 ring cycles after a ring reset ends, MESSAGES, SLOW and CHUNKS
+can read 0.
 
 Pass-through
 ------------

@@ -50,7 +50,7 @@ goes and ends with ``BENCH PASS``.
 Runs
 ----
 
-The twelve runs take about 11 s together on one thread.
+The twelve runs take about 13 s together on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +100,11 @@ The twelve runs take about 11 s together on one thread.
        with responses owed, in the cycle of each handshake, and at random
        points, with an access in the first cycle after each reset.
    * - ``test=ring``
-     - Status reads, packets for other nodes, truncated packets,
-       back-to-back and busy writes, table writes during traffic, and a ring
-       reset of minimum length.
+     - Status reads, reads placed so that every status update falls inside
+       one while MESSAGES carries into bit 16, packets for other nodes,
+       truncated packets, back-to-back and busy writes, table writes during
+       traffic, a ring reset while a table write waits in the core behind a
+       full completion queue, and a ring reset of minimum length.
    * - ``test=reset_sweep``
      - Both resets at minimum length from random traffic and with a W
        offered, a ring reset overlapping a core reset by 0.6 to 1.95 ring
@@ -113,6 +115,20 @@ The twelve runs take about 11 s together on one thread.
      - Random types and messages with malformed records under random
        throttles on every port, a core reset, a ring reset and a chunk size
        change.
+
+Ring node testbench
+-------------------
+
+``tests/ring_tb.sv`` drives ``ogm_ring`` alone, with a stand-in for the
+lookup unit that takes table writes after a delay you can set or holds them,
+and with the status inputs driven directly. It checks forwarding, control and
+table writes, busy answers, bursts of commands at three clock ratios, status
+reads, reads of registers that carry into bit 16 every few cycles (each must
+return a value that the register held), short and long frames, and ring and
+core resets while a command crosses. ``tests/run_ring.sh`` builds it with Verilator (or Icarus Verilog
+with ``SIM=iverilog``) and passes when the last line is ``ring_tb: PASS``.
+``make ci`` runs it beside the sign-off groups, and a failure fails the
+target.
 
 Latency measurement
 -------------------

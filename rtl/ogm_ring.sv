@@ -53,8 +53,8 @@ module ogm_ring (
 
   logic        capture_active;
   logic        read_active;
-  logic [1:0]  status_select;
   logic [47:0] status_word;
+  logic [47:0] read_value;
   logic [15:0] status_slice;
 
   logic [1:0]  command_op;
@@ -62,6 +62,7 @@ module ogm_ring (
   logic [33:0] command_data;
   logic        command_request;
   logic        command_ack_ring;
+  logic        tbl_valid_ring;
   logic        command_busy;
 
   logic        status_request;
@@ -87,13 +88,13 @@ module ogm_ring (
   assign first_word   = in_frame && (position == 3'd0);
   assign data_word    = in_frame && (position != 3'd0) && !position[2];
   assign command_word = (word_hop == HOP_LOCAL) && (word_op <= OP_WRITE_CONTROL);
-  assign command_busy = command_request || command_ack_ring;
+  assign command_busy = command_request || command_ack_ring || tbl_valid_ring;
   assign command_accept = first_word && command_word && !command_busy;
   assign capture_done = capture_active && data_word && (position == LAST_WORD);
 
   // Select the status register
   always_comb begin
-    case (status_select)
+    case (word_index[1:0])
       2'd0:    status_word = {16'd0, snapshot_messages};
       2'd1:    status_word = {16'd0, snapshot_slow};
       2'd2:    status_word = {38'd0, snapshot_chunks};
@@ -103,9 +104,9 @@ module ogm_ring (
 
   always_comb begin
     case (position[1:0])
-      2'd1:    status_slice = status_word[15:0];
-      2'd2:    status_slice = status_word[31:16];
-      default: status_slice = status_word[47:32];
+      2'd1:    status_slice = read_value[15:0];
+      2'd2:    status_slice = read_value[31:16];
+      default: status_slice = read_value[47:32];
     endcase
   end
 
@@ -154,15 +155,17 @@ module ogm_ring (
   end
 
   // Classify the packet at its first word
+  // A read takes the register value once, at W0, because the snapshot can
+  // change between W1 and W2 and a mix of two values tears at a carry.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n_sync) begin
       capture_active <= 1'b0;
       read_active    <= 1'b0;
-      status_select  <= 2'd0;
+      read_value     <= '0;
     end else if (first_word) begin
       capture_active <= command_accept;
       read_active    <= (word_hop == HOP_LOCAL) && (word_op == OP_READ_STATUS);
-      status_select  <= word_index[1:0];
+      read_value     <= status_word;
     end
   end
 
@@ -226,6 +229,14 @@ module ogm_ring (
     .clk (ring_clk),
     .d   (command_ack),
     .q   (command_ack_ring)
+  );
+
+  // A ring reset alone clears the request but not a table write that the
+  // core still holds, so the ring side stays busy until the core lets it go.
+  ogm_sync #(.WIDTH(1)) u_tbl_valid_sync (
+    .clk (ring_clk),
+    .d   (tbl_valid),
+    .q   (tbl_valid_ring)
   );
 
   ogm_sync #(.WIDTH(1)) u_status_request_sync (

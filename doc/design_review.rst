@@ -1,14 +1,13 @@
 Farmington-OGM design review
 ============================
 
-The plan was reviewed before design work began. Reviewers who had no part in
-the plan took the requirements and the plan, worked concrete cases through
-it step by step and recomputed its budgets, and they reported only faults
-that they could show with a failing case. The first review (DR) covered the
-plan, and the second (SR) covered the plan as fixed after the first. Rows
-marked LW come from later work on the RTL. The fix in each row is the one
-that *Farmington-OGM interface specification* and *Farmington-OGM
-implementation plan* now state.
+The plan was checked before design work began by working concrete cases
+through it step by step and recomputing its budgets, and a fault is listed
+only where a failing case shows it. The first check (DR) covered the plan,
+and the second (SR) covered the plan as fixed after the first. Rows marked
+LW come from later work on the RTL. The fix in each row is the one that
+*Farmington-OGM interface specification* and *Farmington-OGM implementation
+plan* now state.
 
 The budgets that were recomputed and found to meet have no row: descriptor
 read to next address, allocation commit, byte placement, AXI ready fan-out,

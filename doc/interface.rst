@@ -314,15 +314,15 @@ Chunk refill
 interface. ``chk_data[47:12]`` is the base of a 4 KB aligned, zero-filled
 chunk, and bits 63:48 and 11:0 are ignored. The block holds up to 518
 chunks, which CHUNKS counts, and ``chk_ready`` is low only while it holds
-518. It takes a chunk every cycle below that, also while every record
-starts a new chunk. The block uses the first CHUNK_SIZE bytes of each chunk. Each chunk is used
-once, in the order received, and consecutive messages share a chunk, so a
-chunk can be reused only after the completion of every message that
-allocated from it. Once a completion's root lies in a chunk, every chunk
-received before it is free. CHUNKS does not count the chunk that
+518. It takes a chunk every cycle below that, also while every record starts
+a new chunk. The block uses the first CHUNK_SIZE bytes of each chunk. Each
+chunk is used once, in the order received, and consecutive messages share a
+chunk, so a chunk can be reused only after the completion of every message
+that allocated from it. Once a completion's root lies in a chunk, every
+chunk received before it is free. CHUNKS does not count the chunk that
 allocations are taking from. Only when no chunk is left (CHUNKS is 0) does
 record acceptance stop, and it resumes two cycles after the next chunk is
-transferred.
+transferred. The input slice still takes two records after the stop.
 
 Slow path
 ---------
@@ -502,7 +502,8 @@ Status is copied to the ring side continuously through a handshake. A read
 takes the register once, when its W0 enters the node, so W1 to W3 always come
 from one value, and that value is at most 11 ring cycles old at that moment.
 For up to 8 ring cycles after a ring reset ends, MESSAGES, SLOW and CHUNKS
-can read 0.
+can read 0. While the core is in reset, and for up to 8 ring cycles after it
+leaves reset, they read the value from before the core reset or 0.
 
 Pass-through
 ------------
@@ -533,7 +534,9 @@ cycle. The stream is held (``fld_ready`` low) only for the following:
 - reset.
 
 A record accepted at edge 0 has its bytes in the block's line store by edge
-7, with no back-pressure. The line store holds each line until it closes,
+7, with no back-pressure. A line that the record's own eom closes is offered
+on AXI at edge 8 when it has no runs to build and no closed line waits ahead
+of it. The line store holds each line until it closes,
 and a closed line is offered on AXI within 4 cycles when the fabric is
 ready and no other closed line waits ahead of it. Closed lines leave one a
 cycle in close order, so after a flush that closes several lines, or after

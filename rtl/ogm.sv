@@ -57,6 +57,8 @@ module ogm #(
 
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
+  logic either_rst_n;
+  logic overlap_n;
   logic both_rst;
   logic overlap_sync;
   logic [OVERLAP_CYCLES-1:0] overlap_run;
@@ -193,9 +195,22 @@ module ogm #(
     .rst_n_out (ring_rst_sync_n)
   );
 
-  // Sample the overlap of the two reset pins
-  assign both_rst = ~core_rst_n & ~ring_rst_n;
+  // Catch the overlap of the two reset pins
+  // The pins meet only at the clear of a reset synchronizer, so no data pin
+  // sees them unsynchronized. Its release adds two or three cycles to the
+  // overlap that the shift register times.
+  assign either_rst_n = core_rst_n | ring_rst_n;
 
+  ogm_reset_sync u_overlap_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (either_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (overlap_n)
+  );
+
+  assign both_rst = ~overlap_n;
+
+  // Resample the asynchronous assertion
   ogm_sync u_overlap_sync (
     .clk (core_clk),
     .d   (both_rst),

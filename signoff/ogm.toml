@@ -45,20 +45,11 @@ name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 # Resets
-# The overlap entry comes first so that it, and not the reset entry, takes the
-# path from the pins into the overlap synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "ring_rst_n"]
-to = ["u_overlap_sync.sync_stage1_reg"]
-modes = ["func"]
-reason = "both resets low together is sampled through ogm_sync on core_clk, and the AXI unit is reset only after 24 samples in a row, so a glitch where one pin falls as the other rises, or a metastable sample, moves the decision by one cycle at most"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through ogm_reset_sync in each domain"
+reason = "asserted asynchronously, released through ogm_reset_sync in each domain. Their overlap reaches core_clk only through the clear of u_overlap_reset_sync, whose output is sampled again by u_overlap_sync"
 
 [[crossing]]
 scheme = "static"

@@ -168,15 +168,10 @@ if {$mode eq "func"} {
 
 # Reset inputs to their synchronizers
 # Both resets are asserted asynchronously and released through ogm_reset_sync
-# flops, so only the wire to the clear pins needs a bound. Their overlap is
-# sampled by the ogm_sync of the AXI reset, whose first stage gets the same bound.
+# flops, so only the wire to the clear pins needs a bound. Their overlap
+# reaches core_clk through the clear of a reset synchronizer too.
 if {$mode eq "func"} {
   set reset_clears [cell_pins *_reset_sync/* RESETN]
-  set overlap_first [cell_pins u_overlap_sync/sync_stage1* D]
-  # Bound both resets to the overlap synchronizer.
-  set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to $overlap_first
-  # The pins are asynchronous, so the synchronizer has no hold relation to them.
-  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to $overlap_first
   # Bound core_rst_n to the synchronizer clears.
   set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_clears
   # Release is resynchronized, so removal against the clock does not apply.

@@ -193,22 +193,22 @@ south, and along each edge by position.
      - Span (um)
      - Pins, in order along the edge
    * - west
-     - 8.0 to 43.0, 47.0 to 57.0, 59.0 to 118.1
+     - 8.0 to 45.9, 49.9 to 59.9, 61.9 to 123.8
      - ring (34), clocks and resets (4), field stream (162)
    * - north
-     - 4.0 to 83.7, 87.7 to 175.4, 179.4 to 259.1
+     - 4.0 to 88.3, 92.3 to 184.6, 188.6 to 272.9
      - chunk refill (66), ``pt_in`` (576), completion (130)
    * - east
-     - 4.0 to 173.1
+     - 4.0 to 181.8
      - AXI write channels (632)
    * - south, base
-     - 4.0 to 83.7, 87.7 to 175.4
+     - 4.0 to 88.3, 92.3 to 184.6
      - test (34), ``pt_out`` (576)
    * - south, ECO revision
-     - 4.0 to 82.0, 171.9 to 253.9
+     - 4.0 to 88.3, 184.6 to 272.9
      - test (34), ``pt_out`` (576)
 
-The die is a rectangle of 263.088 x 177.120 um, long side east-west. The
+The die is a rectangle of 276.912 x 185.760 um, long side east-west. The
 block's supply pins are its M7 straps, which are not in the list.
 
 Clocks

@@ -225,13 +225,13 @@ registers, and twelve take E up to 6 without a hold. Beyond that
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist. Its 12,489 um2 of cells
+The core is sized from the synthesized netlist. Its 14,834 um2 of cells
 and 8,475 um2 of macros at the starting utilization of 47% ask for
-44,603 um2. At 1.5:1 the width is rounded to 0.432 um and the height to
-2.16 um (eight rows), which gives a core of 258.768 x 172.800 um
-(44,715 um2, 46.9%) and, with a margin of 2.16 um on each side, a die of
-263.088 x 177.120 um. Scan, the clock tree and the repairs then raise the
-cell area, so the rows hold about 52% after placement.
+49,594 um2. At 1.5:1 the width is rounded to 0.432 um and the height to
+2.16 um (eight rows), which gives a core of 272.592 x 181.440 um
+(49,459 um2, 47.1%) and, with a margin of 2.16 um on each side, a die of
+276.912 x 185.760 um. Scan, the clock tree and the repairs then raise the
+cell area further after placement.
 
 The SRAMs are placed by script on the M4 track grid, so that their pins sit
 on tracks, with two halos (4.32 um) between neighbours. Each pin edge faces
@@ -262,23 +262,23 @@ the logic that uses it:
      - back to back with the east column, pins toward stack and allocator
    * - ``u_alloc/u_chunk_queue``
      - ``fakeram_256x128``
-     - 64.340, 90.960
+     - 64.340, 99.600
      - MY
      - under the chunk pins at the north edge, above the type table, pins
        toward the allocator
    * - ``u_pending/u_pending_table``, ``u_gather0``
      - ``fakeram_256x64``
-     - 102.416, 90.720 and 44.400
+     - 107.024, 95.040 and 48.720
      - MY
      - west side of the pending channel
    * - ``u_pending/u_gather1``
      - ``fakeram_256x64``
-     - 141.136, 44.400
+     - 145.744, 48.720
      - R0
      - east side of the pending channel
    * - ``u_combine/u_stage_bank_lo``, ``hi``
      - ``fakeram7_64x256``
-     - 186.672, 39.600 and 90.720
+     - 195.888, 43.920 and 95.040
      - R0
      - east third, pins west to the open-line registers
 
@@ -297,22 +297,22 @@ west and east edges, M5 on the north and south edges.
      - Span (um)
      - Pins
    * - west
-     - 59.0 to 118.1
+     - 61.9 to 123.8
      - field stream (162)
    * - west
-     - 47.0 to 57.0
+     - 49.9 to 59.9
      - clocks and resets (4)
    * - west
-     - 8.0 to 43.0
+     - 8.0 to 45.9
      - ring (34)
    * - east
-     - 4.0 to 173.1
+     - 4.0 to 181.8
      - AXI write channels (632)
    * - north
-     - 4.0 to 83.7, 87.7 to 175.4, 179.4 to 259.1
+     - 4.0 to 88.3, 92.3 to 184.6, 188.6 to 272.9
      - chunk refill (66), ``pt_in`` (576), completion (130)
    * - south
-     - 4.0 to 83.7, 87.7 to 175.4
+     - 4.0 to 88.3, 92.3 to 184.6
      - test (34), ``pt_out`` (576)
 
 The two pass-through ranks are placed by script as strips of 16 rows, bits
@@ -738,8 +738,8 @@ to the east third of the south edge with the pipeline depth unchanged.
      - Base
      - ECO revision
    * - ``pt_out`` pins
-     - south edge, 87.696 to 175.392 um
-     - south edge, 171.936 to 253.904 um
+     - south edge, 92.304 to 184.608 um
+     - south edge, 184.608 to 272.912 um
    * - Layer and order
      - M5, bus order west to east, spread evenly on tracks
      - unchanged

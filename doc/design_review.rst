@@ -222,9 +222,10 @@ budgets, scan shift at 100 MHz and the block's own static IR drop.
        responses were forgotten, with the write fabric not reset.
      - high
      - The AXI unit is reset only after both reset pins have been low
-       together for 24 ``core_clk`` cycles, sampled through ``ogm_sync``
-       and timed by a shift register, and stays in reset until the core
-       leaves reset. An overlap under 2 ``ring_clk`` cycles acts as each
+       together for about 21 to 24 ``core_clk`` cycles. The pins meet at the
+       clear of a reset synchronizer, whose output is sampled again and
+       timed by a 24-stage shift register, and the AXI unit stays in reset
+       until the core leaves reset. An overlap under 2 ``ring_clk`` cycles acts as each
        reset alone, one of 4 or more is a reset of both, and the window
        between is not allowed.
      - testbench run test=reset_sweep (overlaps of 0.6 to 1.95 ring cycles

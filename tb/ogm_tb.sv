@@ -2092,6 +2092,22 @@ module ogm_tb;
     wait_quiet("chunk-sized roots");
     set_chunk_size(4096);
 
+    // Hand single chunks to a stream in which every record starts a new
+    // chunk, so that each chunk is taken by the first record and the next
+    // record must wait in stage 3.
+    next_phase("chunk-sized roots with chunks handed one at a time");
+    chk_enable = 1'b0;
+    core_reset_pulse(8, "single chunks", 1'b0);
+    set_chunk_size(64);
+    for (int m = 0; m < 200; m++) begin
+      gen.open(ROOT_64, 1'b1, 1'b1);
+    end
+    chk_gap_percent = 90;
+    chk_enable = 1'b1;
+    wait_quiet("single chunks");
+    phase($sformatf("%0d messages in %0d chunks handed", messages_done, chunk_handed - epoch_first_chunk));
+    chk_gap_percent = 0;
+
     next_phase("three chunks recycled on completion");
     chk_enable = 1'b0;
     core_reset_pulse(8, "recycled chunks", 1'b0);

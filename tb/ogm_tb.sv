@@ -2354,6 +2354,50 @@ module ogm_tb;
       fail("no error response given");
     end
 
+    // Hold every response long enough that the messages waiting for their
+    // last response fill the completion queue, so that an error response is
+    // matched to its message deep in the queue.
+    next_phase("write errors with a full queue of messages waiting for responses");
+    begin
+      longint errors_before = slverr_total;
+      longint done_before = messages_done;
+      int ends_taken = 0;
+      int deepest = 0;
+      awready_percent = 100;
+      wready_percent = 100;
+      b_delay_min = 300;
+      b_delay_max = 300;
+      cpl_ready_percent = 100;
+      fld_gap_percent = 0;
+      slverr_percent = 20;
+      for (int m = 0; m < 60; m++) begin
+        gen.general_message(m % 4);
+      end
+      while (records_waiting() > 0 || completions_waiting() > 0) begin
+        @(posedge core_clk);
+        ends_taken += (fld_valid && fld_ready && fld_data[146]);
+        if (ends_taken - int'(messages_done - done_before) > deepest) begin
+          deepest = ends_taken - int'(messages_done - done_before);
+        end
+      end
+      wait_quiet("responses held");
+      phase($sformatf("up to %0d messages waiting for completion, %0d error responses given", deepest,
+                      slverr_total - errors_before));
+      if (deepest < 8) begin
+        fail($sformatf("only %0d messages waited for responses at once", deepest));
+      end
+      if (slverr_total == errors_before) begin
+        fail("no error response given with responses held");
+      end
+      awready_percent = 60;
+      wready_percent = 60;
+      b_delay_min = 0;
+      b_delay_max = 30;
+      cpl_ready_percent = 50;
+      fld_gap_percent = 10;
+      slverr_percent = 0;
+    end
+
     next_phase("W ahead of AW, and AW ahead of W");
     awready_percent = 100;
     wready_percent = 15;

@@ -2962,6 +2962,35 @@ module ogm_tb;
       phase("write after a ring reset answered busy while the previous table write waited, applied on repeat");
     end
 
+    next_phase("a write sent in ring reset applies nothing");
+    begin
+      bit [15:0] w0 = {3'd0, 3'd0, 10'(BASE_GENERAL + GENERAL_ODD_BYTE)};
+      bit [47:0] data = 48'h0;
+
+      // Send an absent-kind descriptor entirely inside the reset
+      repeat (12) @(posedge ring_clk);
+      #(ring_period * $urandom_range(1, 99) / 100.0);
+      ring_rst_n = 1'b0;
+      repeat (2) @(posedge ring_clk);
+      ring_tx.push_back({1'b1, w0});
+      ring_tx_position.push_back(-1);
+      for (int i = 1; i < 4; i++) begin
+        ring_tx.push_back({1'b1, data[16*(i-1) +: 16]});
+        ring_tx_position.push_back(-1);
+      end
+      ring_tx.push_back({1'b0, 16'($urandom())});
+      ring_tx_position.push_back(-1);
+      repeat (8) @(posedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (16) @(posedge ring_clk);
+
+      // Check that the field still writes its slot
+      gen.open(ROOT_GENERAL);
+      gen.scalar(GENERAL_ODD_BYTE, {$urandom(), $urandom()}, 1'b1, 1'b1);
+      expect_status(last_message(), 16'h0000, "the field written in ring reset");
+      wait_quiet("write in ring reset");
+    end
+
     next_phase("ring reset of minimum length in mid-traffic");
     for (int i = 0; i < 6; i++) begin
       random_traffic(10);

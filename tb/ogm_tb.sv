@@ -2092,6 +2092,22 @@ module ogm_tb;
     wait_quiet("chunk-sized roots");
     set_chunk_size(4096);
 
+    // Hand single chunks to a stream in which every record starts a new
+    // chunk, so that each chunk is taken by the first record and the next
+    // record must wait in stage 3.
+    next_phase("chunk-sized roots with chunks handed one at a time");
+    chk_enable = 1'b0;
+    core_reset_pulse(8, "single chunks", 1'b0);
+    set_chunk_size(64);
+    for (int m = 0; m < 200; m++) begin
+      gen.open(ROOT_64, 1'b1, 1'b1);
+    end
+    chk_gap_percent = 90;
+    chk_enable = 1'b1;
+    wait_quiet("single chunks");
+    phase($sformatf("%0d messages in %0d chunks handed", messages_done, chunk_handed - epoch_first_chunk));
+    chk_gap_percent = 0;
+
     next_phase("three chunks recycled on completion");
     chk_enable = 1'b0;
     core_reset_pulse(8, "recycled chunks", 1'b0);
@@ -2336,6 +2352,50 @@ module ogm_tb;
     phase($sformatf("%0d error responses given", slverr_total));
     if (slverr_total == 0) begin
       fail("no error response given");
+    end
+
+    // Hold every response long enough that the messages waiting for their
+    // last response fill the completion queue, so that an error response is
+    // matched to its message deep in the queue.
+    next_phase("write errors with a full queue of messages waiting for responses");
+    begin
+      longint errors_before = slverr_total;
+      longint done_before = messages_done;
+      int ends_taken = 0;
+      int deepest = 0;
+      awready_percent = 100;
+      wready_percent = 100;
+      b_delay_min = 300;
+      b_delay_max = 300;
+      cpl_ready_percent = 100;
+      fld_gap_percent = 0;
+      slverr_percent = 20;
+      for (int m = 0; m < 60; m++) begin
+        gen.general_message(m % 4);
+      end
+      while (records_waiting() > 0 || completions_waiting() > 0) begin
+        @(posedge core_clk);
+        ends_taken += (fld_valid && fld_ready && fld_data[146]);
+        if (ends_taken - int'(messages_done - done_before) > deepest) begin
+          deepest = ends_taken - int'(messages_done - done_before);
+        end
+      end
+      wait_quiet("responses held");
+      phase($sformatf("up to %0d messages waiting for completion, %0d error responses given", deepest,
+                      slverr_total - errors_before));
+      if (deepest < 8) begin
+        fail($sformatf("only %0d messages waited for responses at once", deepest));
+      end
+      if (slverr_total == errors_before) begin
+        fail("no error response given with responses held");
+      end
+      awready_percent = 60;
+      wready_percent = 60;
+      b_delay_min = 0;
+      b_delay_max = 30;
+      cpl_ready_percent = 50;
+      fld_gap_percent = 10;
+      slverr_percent = 0;
     end
 
     next_phase("W ahead of AW, and AW ahead of W");
@@ -2900,6 +2960,35 @@ module ogm_tb;
         fail("write while a table write waited in the core answered done");
       end
       phase("write after a ring reset answered busy while the previous table write waited, applied on repeat");
+    end
+
+    next_phase("a write sent in ring reset applies nothing");
+    begin
+      bit [15:0] w0 = {3'd0, 3'd0, 10'(BASE_GENERAL + GENERAL_ODD_BYTE)};
+      bit [47:0] data = 48'h0;
+
+      // Send an absent-kind descriptor entirely inside the reset
+      repeat (12) @(posedge ring_clk);
+      #(ring_period * $urandom_range(1, 99) / 100.0);
+      ring_rst_n = 1'b0;
+      repeat (2) @(posedge ring_clk);
+      ring_tx.push_back({1'b1, w0});
+      ring_tx_position.push_back(-1);
+      for (int i = 1; i < 4; i++) begin
+        ring_tx.push_back({1'b1, data[16*(i-1) +: 16]});
+        ring_tx_position.push_back(-1);
+      end
+      ring_tx.push_back({1'b0, 16'($urandom())});
+      ring_tx_position.push_back(-1);
+      repeat (8) @(posedge ring_clk);
+      ring_rst_n = 1'b1;
+      repeat (16) @(posedge ring_clk);
+
+      // Check that the field still writes its slot
+      gen.open(ROOT_GENERAL);
+      gen.scalar(GENERAL_ODD_BYTE, {$urandom(), $urandom()}, 1'b1, 1'b1);
+      expect_status(last_message(), 16'h0000, "the field written in ring reset");
+      wait_quiet("write in ring reset");
     end
 
     next_phase("ring reset of minimum length in mid-traffic");

@@ -208,10 +208,10 @@ The coverage check of the sign-off command merges all twelve runs. No
      - Result
      - Bar
    * - Lines
-     - 100% (1,143 of 1,143)
+     - 100% (1,166 of 1,166)
      - 90%
    * - Branches
-     - 99.57% (461 of 463)
+     - 99.57% (465 of 467)
      - 90%
 
 Two branches are not reached, and both can be reached from the ports, so
@@ -223,10 +223,12 @@ packet.
 Mutants
 -------
 
-The last mutant run (``signoff run signoff/ogm.toml --only mutants``, 413 s)
-caught 29 of the 30 mutants drawn over all modules (bar 26) and 20 of the 20
-in control logic (bar 14), with one more proved equivalent. The draw follows
-the text of the RTL, so it changes as the RTL changes.
+The last mutant run (``signoff run signoff/ogm.toml --only mutants``, 554 s,
+on the RTL of e101c13 with the testbench of 9325044) caught 29 of the 30
+mutants drawn over all modules (bar 26), with one more set aside by the
+command's rule, and 19 of the 20 in control logic (bar 14), with one more
+proved equivalent. The draw follows the text of the RTL, so it changes as
+the RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -240,12 +242,13 @@ the text of the RTL, so it changes as the RTL changes.
      - 1
      - 26
    * - control logic
-     - 20 of 20
-     - 0
+     - 19 of 20
+     - 1
      - 14
 
-Three survivors of the run before it were studied with copies of the RTL,
-outside the repository, in which each mutant could be switched on.
+Survivors of earlier draws were studied with copies of the RTL or of the
+sign-off command's mutated netlist, outside the repository, in which each
+mutant could be switched on.
 
 .. list-table::
    :header-rows: 1
@@ -268,12 +271,28 @@ outside the repository, in which each mutant could be switched on.
      - ``test=lookup``, phase "least recently used line closes first", which
        checks that the first write of the message goes to the least recently
        used line
+   * - ``ogm_axi_wr``, the select of ``shift_index`` inverted
+     - With more than six messages waiting for B responses, a message takes
+       another's write count, so an error response goes to the wrong message
+       or a message completes before its last response
+     - ``test=axi``, phase with B responses 300 cycles late, 20% of them
+       errors, and at least eight messages waiting
+   * - ``ogm_reset_sync`` of the ring, output stuck at 1
+     - The ring node ignores ``ring_rst_n``, so a packet sent during a ring
+       reset is applied
+     - ``test=ring``, phase "a write sent in ring reset applies nothing"
+   * - ``ogm_alloc``, ``chunk_pop`` stuck at 0 in the hold
+     - The hold comes a cycle late after the last ready chunk is taken, and
+       a record that needs a new chunk is placed at a stale base
+     - ``test=alloc``, phase of 64-byte roots with chunks handed one at a
+       time after the store runs empty
    * - ``ogm_pending``, load enable of ``single_index`` reduced to
        ``walk_pair``
-     - None that an output shows. After the last element of a paired run the
-       gather SRAM is not accessed again until the single run starts, and the
-       SRAM holds its read data, so the register reloads the same value.
-     - none; it stays a survivor (see below)
+     - None that an output shows (see below)
+     - none; it stays a survivor
+   * - ``ogm_alloc``, ``store_at`` stuck at 1 in ``chk_ready``
+     - None that an output shows (see below)
+     - none; it stays a survivor
 
 Known misses
 ------------
@@ -281,7 +300,14 @@ Known misses
 - The ``single_index`` mutant of ``ogm_pending`` changes no output, because
   the link SRAM holds its read data while it is idle. The equivalence proof
   of the sign-off command cuts the SRAMs out and cannot show this, so the
-  mutant remains a survivor that no test can catch.
+  mutant remains a survivor that no test can catch. The bench builds paired
+  runs only about 12 times over all runs.
+- The ``store_at`` mutant of ``ogm_alloc`` differs only when the chunks held
+  plus the chunk being accepted reach 519, which ``chk_ready`` never allows,
+  so it changes no output. Showing that needs an invariant over the chunk
+  count, which the command's proof from a zero start does not find, so the
+  mutant remains a survivor. A probe copy of the RTL, not kept, saw the count
+  at 518 for thousands of cycles and never above.
 - The 4-cycle close bound of the specification holds for the first waiting
   line only. Lines of one flush, and lines of back-to-back flushes, leave
   one a cycle and were offered up to 11 cycles after their close.

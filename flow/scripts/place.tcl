@@ -24,6 +24,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Repair setup
+# The combiner's close-order logic and the allocator's chunk selection are
+# the deepest cones, and global placement leaves them about 70 ps short.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+
 # Drop the mouth bands
 # The half-density bands in front of the SRAM pins steer global placement only.
 # The legalizer counts the taps and endcaps under them as outside the rows.

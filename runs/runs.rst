@@ -296,6 +296,16 @@ reports, without the macros.
      - 17,380 after pass 1
      - 92,337 (r26)
      - not read
+   * - r28
+     - e101c13 (944121f in the first attempt)
+     - global route of the mended RTL from an empty build folder; first attempt: placement -69.8 ps (bar missed, no repair at placement) and GRT-0228 in the global route's timing repair; second attempt from placement with repair_timing there
+     - +4.7 placed, -7.2 after the tree, +5.2 at global route
+     - 0 placed, 0 at global route
+     - +8.4 ps (FF) at global route, after 2,604 hold buffers at the tree and 345 at global route
+     - 0 (4 gcells after the incremental route)
+     - not run
+     - 96,790 placed, 109,392 at global route
+     - 25,840 placed (52.2% of the core with macros)
 
 Each run that decided something has a record beside this table, named after
 the run.

@@ -604,7 +604,7 @@ both low at the pins, and it alone decides whether the AXI unit is reset.
 A reset whose pin falls at or after the rise of the other pin does not
 overlap it, even while the block still holds the other domain in reset (the
 core's reset synchronizer, or the AXI drain of a core reset). The block
-times the overlap on ``core_clk`` and switches between 23 and 25 cycles,
+times the overlap on ``core_clk`` and switches between 21 and 24 cycles,
 which the not-allowed window covers with margin.
 
 No port accepts a transfer while the logic behind it is in reset.

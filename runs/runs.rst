@@ -307,5 +307,16 @@ reports, without the macros.
      - 96,790 placed, 109,392 at global route
      - 25,840 placed (52.2% of the core with macros)
 
+   * - r29
+     - e101c13
+     - trial: tree and global route on r28's placement with the staging banks clocked a tree level early; not adopted
+     - -7.2 after the tree, -7.2 at global route
+     - -0.015 at global route
+     - -1.7 ps (FF) at global route
+     - 0 (10 gcells after the incremental route)
+     - not run
+     - 108,841 at global route
+     - not read
+
 Each run that decided something has a record beside this table, named after
 the run.

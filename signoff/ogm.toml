@@ -126,6 +126,7 @@ mode = "func"
 # rate for IR analysis.
 macro_mw.fakeram_256x128 = 1.5
 sources.VDD = [
+  ["M7", 264.384, 23.751], ["M7", 264.384, 66.951], ["M7", 264.384, 110.151], ["M7", 264.384, 153.351],
   ["M7", 253.584, 23.751], ["M7", 253.584, 66.951], ["M7", 253.584, 110.151], ["M7", 253.584, 153.351],
   ["M7", 242.784, 23.751], ["M7", 242.784, 66.951], ["M7", 242.784, 110.151], ["M7", 242.784, 153.351],
   ["M7", 231.984, 23.751], ["M7", 231.984, 66.951], ["M7", 231.984, 110.151], ["M7", 231.984, 153.351],
@@ -152,6 +153,8 @@ sources.VDD = [
   ["M7", 5.184, 23.751], ["M7", 5.184, 66.951], ["M7", 5.184, 110.151], ["M7", 5.184, 153.351],
 ]
 sources.VSS = [
+  ["M7", 274.160, 23.751], ["M7", 274.160, 66.951], ["M7", 274.160, 110.151], ["M7", 274.160, 153.351],
+  ["M7", 263.360, 23.751], ["M7", 263.360, 66.951], ["M7", 263.360, 110.151], ["M7", 263.360, 153.351],
   ["M7", 252.560, 23.751], ["M7", 252.560, 66.951], ["M7", 252.560, 110.151], ["M7", 252.560, 153.351],
   ["M7", 241.760, 23.751], ["M7", 241.760, 66.951], ["M7", 241.760, 110.151], ["M7", 241.760, 153.351],
   ["M7", 230.960, 23.751], ["M7", 230.960, 66.951], ["M7", 230.960, 110.151], ["M7", 230.960, 153.351],

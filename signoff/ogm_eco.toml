@@ -50,6 +50,10 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
@@ -58,7 +62,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through ogm_reset_sync in each domain"
+reason = "asserted asynchronously, released through ogm_reset_sync in each domain. Their overlap reaches core_clk only through the clear of u_overlap_reset_sync, whose output is sampled again by u_overlap_sync"
 
 [[crossing]]
 scheme = "static"
@@ -89,6 +93,11 @@ reason = "held stable from capture until the acknowledge returns; core_clk loads
 scheme = "qualified"
 from = ["u_ring.hold_messages[*]_reg", "u_ring.hold_slow[*]_reg", "u_ring.hold_chunks[*]_reg"]
 reason = "held stable while status_ack is high; ring_clk loads them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.tbl_valid_reg"]
+reason = "level, high while the core holds a table write; through ogm_sync on ring_clk, where it only holds the node busy"
 
 # Ports that the interface specification fixes or ignores
 [[allow]]
@@ -125,8 +134,10 @@ reason = "SDFH flops are swapped in after the floorplan and stitched into 16 cha
 # writes these points to build/ogm/reports/power_sources.toml, and they must be
 # copied here again whenever the core size changes.
 [power]
+macro_mw.fakeram_256x128 = 1.5
 mode = "func"
 sources.VDD = [
+  ["M7", 264.384, 23.751], ["M7", 264.384, 66.951], ["M7", 264.384, 110.151], ["M7", 264.384, 153.351],
   ["M7", 253.584, 23.751], ["M7", 253.584, 66.951], ["M7", 253.584, 110.151], ["M7", 253.584, 153.351],
   ["M7", 242.784, 23.751], ["M7", 242.784, 66.951], ["M7", 242.784, 110.151], ["M7", 242.784, 153.351],
   ["M7", 231.984, 23.751], ["M7", 231.984, 66.951], ["M7", 231.984, 110.151], ["M7", 231.984, 153.351],
@@ -153,6 +164,8 @@ sources.VDD = [
   ["M7", 5.184, 23.751], ["M7", 5.184, 66.951], ["M7", 5.184, 110.151], ["M7", 5.184, 153.351],
 ]
 sources.VSS = [
+  ["M7", 274.160, 23.751], ["M7", 274.160, 66.951], ["M7", 274.160, 110.151], ["M7", 274.160, 153.351],
+  ["M7", 263.360, 23.751], ["M7", 263.360, 66.951], ["M7", 263.360, 110.151], ["M7", 263.360, 153.351],
   ["M7", 252.560, 23.751], ["M7", 252.560, 66.951], ["M7", 252.560, 110.151], ["M7", 252.560, 153.351],
   ["M7", 241.760, 23.751], ["M7", 241.760, 66.951], ["M7", 241.760, 110.151], ["M7", 241.760, 153.351],
   ["M7", 230.960, 23.751], ["M7", 230.960, 66.951], ["M7", 230.960, 110.151], ["M7", 230.960, 153.351],

@@ -85,8 +85,9 @@ The twelve runs take about 13 s together on one thread.
        objects, a chunk queue that runs empty mid-message, a throttled chunk
        supply, ``chk_ready`` held high from a core reset under chunks and
        one-record messages every cycle, a record and a chunk a cycle with
-       64-byte chunks from a full store, and three chunks recycled on
-       completion.
+       64-byte chunks from a full store, three chunks recycled on
+       completion, and 64-byte roots with chunks handed one at a time after
+       the store runs empty.
    * - ``test=slowpath``
      - Every slow-path cause, including the saturated 8,292-byte value,
        nesting beyond 16 levels and 257 elements or runs, and writes made
@@ -94,7 +95,9 @@ The twelve runs take about 13 s together on one thread.
    * - ``test=axi``
      - Random ready and response delays, write errors, W ahead of AW and AW
        ahead of W, a stalled fabric under a full-rate stream, an array build
-       held by a stalled fabric, and a full completion queue.
+       held by a stalled fabric, a full completion queue, and B responses
+       300 cycles late, a fifth of them errors, with at least eight messages
+       waiting.
    * - ``test=core_reset``
      - Core reset of minimum length in mid-traffic, with AW or W offered,
        with responses owed, in the cycle of each handshake, and at random
@@ -104,7 +107,8 @@ The twelve runs take about 13 s together on one thread.
        one while MESSAGES carries into bit 16, packets for other nodes,
        truncated packets, back-to-back and busy writes, table writes during
        traffic, a ring reset while a table write waits in the core behind a
-       full completion queue, and a ring reset of minimum length.
+       full completion queue, a write sent during a ring reset, which
+       applies nothing, and a ring reset of minimum length.
    * - ``test=reset_sweep``
      - Both resets at minimum length from random traffic and with a W
        offered, a ring reset overlapping a core reset by 0.6 to 1.95 ring

@@ -318,5 +318,16 @@ reports, without the macros.
      - 108,841 at global route
      - not read
 
+   * - r30
+     - e101c13
+     - detailed route of r28's global route on 12 threads (running when recorded; not converged after pass 6)
+     - not read
+     - not read
+     - not read
+     - 0 (r28)
+     - 50,677, 8,145, 6,257, 645, 409, 312, 259 after passes 0 to 6; 287 of pass 5's in one 20 um tile of side-band clock gates
+     - 109,392 (r28)
+     - not read
+
 Each run that decided something has a record beside this table, named after
 the run.

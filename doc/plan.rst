@@ -490,8 +490,22 @@ route of r9's length leaves a working session room for the ECO stages and
 sign-off, and the clock nets that are still over the limit after routing
 get repeaters on the routed database (Metal ECO, below), which on r18's
 route took the clock slew from 88.1 ps with 32 pins over to an estimated
-57.8 ps with none in two rounds (r25). The copying and lattice code stays,
-set off by the span.
+57.8 ps with none in two rounds (r25). The copying code stays, set off by
+the span.
+
+On the mended RTL the uncopied gates stacked again: 54 of the combiner's 64
+side-band gates stood in one 20 um tile at 70% cell area with 341 clock
+nets, and r30's detailed route kept nearly all its last violations there
+(230 of 252 after eight passes). Every gate that is not copied but whose
+registers spread over more than ``CLOCK_GATE_SPREAD_SPAN`` = 100 um of
+half-perimeter is therefore set out on the lattice too, now at
+``CLOCK_GATE_PITCH`` = 8 um (93 gates on r28's placement, at most 34.8 um
+from their registers' centre). In trial r31b that left at most 7 gates in
+a tile, 318 clock nets in the busiest and 66% cell area in the densest,
+with setup +2.6 ps and hold +10.7 ps (FF) at global route and a clock slew
+of 98.5 ps with 83 pins over (r28: +5.2 ps, +8.4 ps, 127.9 ps with 67).
+At 4 um (r31a) the stack only moved to the next tile (17 gates, 351 clock
+nets). Whether the route converges faster on r31b is not yet known.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 hung on the leaf net of the nearest register afterwards. Otherwise the tree

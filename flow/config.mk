@@ -86,7 +86,17 @@ CLOCK_SPLIT_SPAN := 40
 CLOCK_GATE_SPAN := 1000
 # Each gate of a split group stands on its own point of a lattice of
 # CLOCK_GATE_PITCH um, the free one nearest its registers' centre (tree stage).
-CLOCK_GATE_PITCH := 4
+# Gates that are not copied but whose registers spread over more than a
+# half-perimeter of CLOCK_GATE_SPREAD_SPAN um are set out on the same
+# lattice. Without that, 54 of the combiner's 64 side-band gates stood in one
+# 20 um tile at 70% cell area with 341 clock nets, where r30's detailed route
+# kept 230 of its 252 violations after its eighth pass. On the same placement
+# a pitch of 8 um left at most 7 gates in a tile, 318 clock nets and 66% cell
+# area in the densest tiles, with setup +2.6 ps and hold +10.7 ps (FF) at
+# global route (r31b); a pitch of 4 um moved the stack to the next tile
+# (17 gates, 351 clock nets, r31a).
+CLOCK_GATE_PITCH := 8
+CLOCK_GATE_SPREAD_SPAN := 100
 # A split gate whose tree ends in at most CLOCK_GATE_DIRECT_SINKS loads
 # drives them itself, at the drive strength CLOCK_GATE_DIRECT_CELL; 0 keeps
 # the tree builder's buffers (tree stage).

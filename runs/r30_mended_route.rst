@@ -24,6 +24,7 @@ after each pass (``route_drc.rpt-N.rpt``):
    4             409   38.4 min  1 h 41 min       47.8 GB
    5             312   32.3 min  1 h 04 min       47.8 GB
    6             259   32.0 min    52 min         47.8 GB
+   7             252   32.5 min    46 min         47.8 GB
    (r26, 10 threads: 42,977, 7,496, 5,556, 435, 40, 23, 23, 1, 0)
 
 Pin access took 3.9 min and track assignment 0.6 min. The first three
@@ -43,6 +44,7 @@ boxes (lower left corner in um) and by the kind of the nets that they name
    3            645    320        166        26         133
    4            409    298        106        2          3
    5            312    287        23         0          2
+   7            252    230        20         0          2
 
    after pass 5: metal spacing 132, short 72, end-of-line keep-out 66,
    cut spacing 18, end-of-line spacing 12, recheck 9, cut short 3;
@@ -86,9 +88,12 @@ the region where r26's metal ECO route did not converge (tiles (200, 20),
 (180, 20) and (180, 0) um). The mended combiner adds registers to the same
 region. No remedy was tried in this run.
 
-State when recorded
--------------------
+End of the run
+--------------
 
-The route was still running (pass 7) when this record was written; it is a
-single process that writes its database only at its end, so a stop of the
-working session loses it. The outcome is added below if it ends.
+The router took only 7 violations in its eighth pass (259 to 252), 230 of
+them still in the one tile. It was stopped 5 h 38 min after it
+began, halfway through its ninth pass, since at that pace it could not end
+within the working session, and a stopped route writes nothing. The machine
+then routed trial r31b instead (runs/r31_gate_lattice.rst). No database,
+extraction or timing exists from r30.

@@ -320,13 +320,35 @@ reports, without the macros.
 
    * - r30
      - e101c13
-     - detailed route of r28's global route on 12 threads (running when recorded; not converged after pass 6)
+     - detailed route of r28's global route on 12 threads; stopped halfway through pass 8, not converged
      - not read
      - not read
      - not read
      - 0 (r28)
-     - 50,677, 8,145, 6,257, 645, 409, 312, 259 after passes 0 to 6; 287 of pass 5's in one 20 um tile of side-band clock gates
+     - 50,677, 8,145, 6,257, 645, 409, 312, 259, 252 after passes 0 to 7; 230 of the last in one 20 um tile of side-band clock gates
      - 109,392 (r28)
+     - not read
+
+   * - r31a
+     - e101c13
+     - trial: tree and global route on r28's placement with uncopied gates on a 4 um lattice; not adopted
+     - +8.7 after the tree, -1.3 at global route
+     - not read
+     - +4.8 ps (FF) at global route
+     - 1 gcell after the incremental route
+     - not run
+     - 109,643 at global route
+     - not read
+
+   * - r31b
+     - e101c13
+     - trial: tree and global route on r28's placement with uncopied gates on an 8 um lattice (adopted), then detailed route (running when recorded)
+     - +6.6 after the tree, +2.6 at global route
+     - 0 at global route
+     - +10.7 ps (FF) at global route
+     - 0
+     - see its record
+     - 109,439 at global route
      - not read
 
 Each run that decided something has a record beside this table, named after

@@ -74,6 +74,11 @@ proc gate_parts {sinks} {
   set half [expr {[llength $sinks] / 2}]
   return [concat [gate_parts [lrange $sinks 0 [expr {$half - 1}]]] [gate_parts [lrange $sinks $half end]]]
 }
+proc sinks_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 set copied 0
 set copies 0
 set split_gates {}
@@ -88,7 +93,15 @@ foreach inst [$block getInsts] {
     lappend sinks [list $iterm $x $y]
   }
   set parts [gate_parts $sinks]
-  if {[llength $parts] < 2} continue
+  if {[llength $parts] < 2} {
+    # A gate that is not copied but whose registers spread over more than a
+    # half-perimeter of CLOCK_GATE_SPREAD_SPAN um is set out on the lattice
+    # too, so that uncopied groups that overlap do not stack their gates.
+    if {[llength $sinks] > 1 && [sinks_span $sinks] > $::env(CLOCK_GATE_SPREAD_SPAN) * [$block getDbUnitsPerMicron]} {
+      lappend split_gates $inst
+    }
+    continue
+  }
   incr copied
   set index 0
   foreach part $parts {

@@ -77,5 +77,26 @@ Detailed route of r31b
 ----------------------
 
 r31b's global route was then routed in detail on 12 threads
-(``make do-route BUILD_DIR=build/r31b THREADS=12``), alone on the machine,
-to compare its passes with r30's. Its outcome is added below.
+(``make do-route BUILD_DIR=build/r31b THREADS=12``), alone on the machine
+but for one local run of the function groups on 4 cores in its first
+pass, to compare its passes with r30's. The violations after pass 1 are
+counted per 20 um tile from the router's report, as in r23 (side-band
+region x 100 to 250 um, y 0 to 75 um):
+
+.. code-block:: text
+
+   pass   r30 (r28's tree)          r31b
+   0      38.7 min   50,677         39.7 min   49,760
+   1      54.7 min    8,145         53.5 min    7,803
+
+   after pass 1    side-band region   naming VDD or VSS   densest tiles
+   r30             3,481              1,378               (200, 20) 868, (180, 20) 547, (220, 20) 397
+   r31b            3,327              1,339               (180, 20) 523, (220, 20) 509, (200, 20) 410
+
+The lattice takes the densest tile after pass 1 from 868 to 523
+violations, and the region's count a little lower; the passes take as
+long as r30's. The route was stopped early in its third pass (1 h 43 min in)
+so that the working session could land; whether it converges where r30
+stalled is not known. The tree and global route of r31b are what the flow
+now builds from r28's placement (on 4 threads; the flow's default is 8,
+which may place the repair buffers differently).

@@ -342,12 +342,12 @@ reports, without the macros.
 
    * - r31b
      - e101c13
-     - trial: tree and global route on r28's placement with uncopied gates on an 8 um lattice (adopted), then detailed route (running when recorded)
+     - trial: tree and global route on r28's placement with uncopied gates on an 8 um lattice (adopted), then detailed route, stopped in pass 2
      - +6.6 after the tree, +2.6 at global route
      - 0 at global route
      - +10.7 ps (FF) at global route
      - 0
-     - see its record
+     - 49,760 and 7,803 after passes 0 and 1 (r30: 50,677 and 8,145); densest tile 523 after pass 1 (r30: 868)
      - 109,439 at global route
      - not read
 

@@ -82,6 +82,8 @@ $(STAMP_DIR)/place.sig: $(BUILD_DIR)/3_2_gpl.odb FORCE
 	$(call signature,$< $(LOAD_SCRIPTS) flow/scripts/place.tcl $(SDC_FILES),$(MIN_LAYER) $(MAX_LAYER))
 
 POST_PLACE_SCRIPTS := flow/scripts/load_corners.tcl
+# Stages after detailed routing read their constraints after the parasitics.
+ROUTED_SCRIPTS := $(POST_PLACE_SCRIPTS) flow/scripts/routed_constraints.tcl
 
 $(STAMP_DIR)/cts.sig: $(BUILD_DIR)/3_place.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/cts.tcl flow/scripts/scan_reorder.tcl $(SDC_FILES),\
@@ -95,31 +97,31 @@ $(STAMP_DIR)/route.sig: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/detail_route.tcl,)
 
 $(STAMP_DIR)/eco.sig: $(BUILD_DIR)/5_2_route.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_ROUTE) $(ECO_VT_CLOCK) $(ECO_VT_PORT_SKEW) $(PORT_SKEW_LIMIT_PS) $(ECO_PORT_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_DEPTH) $(ECO_PORT_SKEW_ROUNDS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_ROUTE) $(ECO_VT_CLOCK) $(ECO_VT_PORT_SKEW) $(PORT_SKEW_LIMIT_PS) $(ECO_PORT_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_DEPTH) $(ECO_PORT_SKEW_ROUNDS))
 
 $(STAMP_DIR)/eco_route.sig: $(BUILD_DIR)/5_3_eco_placed.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_ROUTE) $(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_ROUTE) $(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
 
 $(STAMP_DIR)/eco_clean.sig: $(BUILD_DIR)/5_4_eco_route.odb FORCE
 	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_clean.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_ROUTE))
 
 $(STAMP_DIR)/eco_metal.sig: $(BUILD_DIR)/5_5_eco_clean.odb FORCE
-	$(call signature,$< $(BUILD_DIR)/5_2_route.spef $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+	$(call signature,$< $(BUILD_DIR)/5_2_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
 
 $(STAMP_DIR)/eco_metal_route.sig: $(BUILD_DIR)/5_6_eco_metal.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
 
 $(STAMP_DIR)/eco_metal2.sig: $(BUILD_DIR)/5_7_eco_metal_route.odb FORCE
-	$(call signature,$< $(BUILD_DIR)/5_7_eco_metal_route.spef $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+	$(call signature,$< $(BUILD_DIR)/5_7_eco_metal_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
 
 $(STAMP_DIR)/eco_metal2_route.sig: $(BUILD_DIR)/5_8_eco_metal2.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
 
 $(STAMP_DIR)/eco_metal_vt.sig: $(BUILD_DIR)/5_9_eco_metal2_route.odb FORCE
-	$(call signature,$< $(BUILD_DIR)/5_9_eco_metal2_route.spef $(POST_PLACE_SCRIPTS) flow/scripts/eco_metal_vt.tcl flow/scripts/eco_vt_hold.tcl $(SDC_FILES),$(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
+	$(call signature,$< $(BUILD_DIR)/5_9_eco_metal2_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal_vt.tcl flow/scripts/eco_vt_hold.tcl $(SDC_FILES),$(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
 
 $(STAMP_DIR)/final.sig: $(BUILD_DIR)/5_10_eco_metal_vt.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/final.tcl $(SDC_FILES),$(FILL_CELLS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/final.tcl $(SDC_FILES),$(FILL_CELLS))
 
 $(STAMP_DIR)/gds.sig: $(BUILD_DIR)/6_final.odb FORCE
 	$(call signature,$(BUILD_DIR)/6_final.def flow/scripts/stream.sh,)

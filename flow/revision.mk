@@ -18,7 +18,7 @@ revision: $(REVISION_DIR)/6_final.gds
 
 $(REVISION_DIR)/stamps/revision.sig: $(REVISION_BASE)/6_final.odb FORCE
 	@mkdir -p $(@D) $(REVISION_LOGS) $(REVISION_REPORTS)
-	$(call signature,$(REVISION_BASE)/6_final.odb $(REVISION_BASE)/6_final.spef $(POST_PLACE_SCRIPTS) flow/scripts/revision.tcl flow/scripts/route_retry.tcl $(SDC_FILES),\
+	$(call signature,$(REVISION_BASE)/6_final.odb $(REVISION_BASE)/6_final.spef $(ROUTED_SCRIPTS) flow/scripts/revision.tcl flow/scripts/route_retry.tcl $(SDC_FILES),\
 	  $(FILL_CELLS) $(LAYER_ADJUST) $(ECO_HOLD_MARGIN_PS) $(REVISION_DRT_ITERS))
 
 $(REVISION_DIR)/6_final.odb: $(REVISION_DIR)/stamps/revision.sig

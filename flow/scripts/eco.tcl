@@ -1,8 +1,8 @@
 # Timing ECO on the routed database
 
 source flow/scripts/load_corners.tcl
+source flow/scripts/routed_constraints.tcl
 load_checkpoint $::env(BUILD_DIR)/5_2_route.odb
-load_propagated_constraints
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set block [ord::get_db_block]
@@ -11,9 +11,7 @@ set report_dir $::env(REPORT_DIR)
 # Time on the parasitics extracted after detailed routing
 # Extracting here would drop the router's patches from the database.
 # Each corner reads it for itself, so that fast-corner hold sees it too.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/5_2_route.spef
-}
+load_routed_constraints $::env(BUILD_DIR)/5_2_route.spef
 report_parasitic_annotation
 report_stage eco_before
 

@@ -44,7 +44,6 @@ if {$round == 1} {
   error "ECO_METAL_ROUND is $round, not 1 or 2"
 }
 load_checkpoint $::env(BUILD_DIR)/$input
-load_propagated_constraints
 
 # With ECO_METAL 0 the stage changes nothing.
 if {!$::env(ECO_METAL)} {
@@ -58,10 +57,9 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 
 # The threshold-voltage ECO changed no wire, so in round 1 the route's SPEF
-# holds.
-foreach corner {slow fast typ} {
-  read_spef -corner $corner $::env(BUILD_DIR)/$input_spef
-}
+# holds. The constraints are read with it (see routed_constraints.tcl).
+source flow/scripts/routed_constraints.tcl
+load_routed_constraints $::env(BUILD_DIR)/$input_spef {slow fast typ}
 report_stage ${stage_name}_before
 report_clock_network ${stage_name}_before
 

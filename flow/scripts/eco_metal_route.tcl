@@ -19,8 +19,8 @@ if {$round == 1} {
 } else {
   error "ECO_METAL_ROUND is $round, not 1 or 2"
 }
+source flow/scripts/routed_constraints.tcl
 load_checkpoint $::env(BUILD_DIR)/$input
-load_propagated_constraints
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
@@ -122,8 +122,6 @@ write_db $::env(BUILD_DIR)/$output.odb
 # written.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/$output.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/$output.spef
-}
+load_routed_constraints $::env(BUILD_DIR)/$output.spef
 report_stage $stage_name
 report_clock_network $stage_name

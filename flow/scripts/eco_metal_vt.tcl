@@ -10,8 +10,9 @@
 # writes the database unchanged.
 
 source flow/scripts/load_corners.tcl
+source flow/scripts/routed_constraints.tcl
 load_checkpoint $::env(BUILD_DIR)/5_9_eco_metal2_route.odb
-load_propagated_constraints
+load_routed_constraints $::env(BUILD_DIR)/5_9_eco_metal2_route.spef
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 

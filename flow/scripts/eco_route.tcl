@@ -2,8 +2,9 @@
 
 source flow/scripts/load_corners.tcl
 source flow/scripts/route_retry.tcl
+source flow/scripts/routed_constraints.tcl
 load_checkpoint $::env(BUILD_DIR)/5_3_eco_placed.odb
-load_propagated_constraints
+load_routed_constraints $::env(BUILD_DIR)/5_2_route.spef
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 

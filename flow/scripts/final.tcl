@@ -1,8 +1,8 @@
 # Fill and final views
 
 source flow/scripts/load_corners.tcl
+source flow/scripts/routed_constraints.tcl
 load_checkpoint $::env(BUILD_DIR)/5_10_eco_metal_vt.odb
-load_propagated_constraints
 set report_dir $::env(REPORT_DIR)
 
 # Fill the rows
@@ -19,13 +19,11 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_final.spef
 
-# Read the SPEF back for each corner
+# Read the SPEF back for each corner, and the constraints with it
 # OpenSTA does not take the extraction from the database, so without this
 # the report has no wire in it (r8 read hold -70 ps at SS where sign-off,
 # which reads the SPEF per corner, read +14.6 ps).
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
-}
+load_routed_constraints $::env(BUILD_DIR)/6_final.spef
 report_stage final
 report_clock_skew > $report_dir/final_skew.txt
 report_clock_network final

@@ -4,8 +4,8 @@ source flow/scripts/load_corners.tcl
 source flow/scripts/route_retry.tcl
 set base_dir $::env(BASE_DIR)
 step "reading the base from $base_dir"
+source flow/scripts/routed_constraints.tcl
 load_checkpoint $base_dir/6_final.odb
-load_propagated_constraints
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 foreach {layer fraction} $::env(LAYER_ADJUST) {
@@ -15,10 +15,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set report_dir $::env(REPORT_DIR)
 
-# Time the base on its own parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $base_dir/6_final.spef
-}
+# Time the base on its own parasitics, with the constraints read after them
+load_routed_constraints $base_dir/6_final.spef
 report_stage revision_base
 
 # Record each cell's master, place and status

@@ -24,6 +24,10 @@ foreach lib [concat $libs $::env(MACRO_LIBS)] {
 read_db $::env(BUILD_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, chosen when the SDC is read, so the parasitics come first (see
+# routed_constraints.tcl).
+read_spef $::env(BUILD_DIR)/6_final.spef
 
 # Write the constraints of one mode
 # The SDC reads its mode from SIGNOFF_MODE; each mode is written flat in a
@@ -64,6 +68,7 @@ foreach sdc $model_sdcs {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+# Read again for the port loads that the SDC set after it.
 read_spef $::env(BUILD_DIR)/6_final.spef
 
 # Write the timing view

@@ -612,6 +612,15 @@ ECO stage's default is therefore a threshold-voltage ECO
   judged.
 - ``eco_clean`` has nothing to route.
 
+Every stage after detailed routing reads the SPEF before the SDC and once
+more after it. The SDC's port budgets count from the register whose clock
+arrives nearest the mean (``at_mean_arrival``), which is chosen when the SDC
+is read; read before the parasitics, the choice falls on clock nets without
+wire. In r32 it fell on a side-band register 40 ps after the extracted
+mean, and the hold-swap stage read setup -76.1 ps where, counted as
+sign-off counts, the same database read -33.6 ps. The second read of the
+SPEF gives the SDC's port loads their nets' parasitics again.
+
 Cells of one size in the three flavours share their layout apart from the
 implant layers, so the route and its extraction stay valid. Such an ECO
 cannot add a buffer or shorten a wire, so slew and clock misses stay as
@@ -723,6 +732,17 @@ nets that the round did not touch, and spent no time on them from its
 fifth pass on. The route stage now stops the flow when violations are
 left. Clearing the kept wires that cross the new cells in the crowded
 region, or a round with fewer hold buffers, has not been tried.
+
+A small round fails the same way on the mended RTL. r32's round 1 (79
+clock repeaters, 12 slew repeaters, 184 cells new, resized or moved, 321
+nets to route) stopped twice on a pin without an access point (side-band
+registers' SE pins) and, on its third start, left 6,230, 2,802, 2,740 and
+2,673 violations after passes 0 to 3, spread over the die (824 of them
+name a net of the round), and then spent no time on them up to its last
+pass. The flow therefore sets ``ECO_METAL := 0`` and ends at the
+threshold-voltage ECO; the clock slew and electrical misses that only new
+cells can mend stay open. Why the router leaves those violations alone
+was not found.
 
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface

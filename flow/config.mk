@@ -157,8 +157,12 @@ ECO_PORT_SKEW_DEPTH := 3
 ECO_PORT_SKEW_ROUNDS := 4
 # Metal ECO stage: 1 adds clock repeaters and slew buffers on the routed
 # database and routes their nets (see the plan, Metal ECO); 0 passes the ECO
-# clean stage's database on unchanged.
-ECO_METAL := 1
+# clean stage's database on unchanged. Set to 0: on r32's route the first
+# round's route (321 nets) left 2,673 violations spread over the die, on
+# which the router spent no time from its fifth pass on, as r26's had (see
+# the run records), so the flow ends at the threshold-voltage ECO and the
+# clock slew and electrical misses that it cannot mend stay open.
+ECO_METAL := 0
 # Metal ECO stage: a clock net whose slowest load sees more than the clock
 # slew limit less this margin at the typical corner gets repeaters (ps).
 ECO_METAL_CLOCK_MARGIN_PS := 10

@@ -351,5 +351,16 @@ reports, without the macros.
      - 109,439 at global route
      - not read
 
+   * - r32
+     - e101c13
+     - detailed route of r31b's global route to the router's end on 12 threads (2 h 40 min), threshold-voltage ECO; metal ECO round 1 routed to 2,673 violations and dropped (ECO_METAL 0)
+     - +10.0 after the threshold-voltage ECO on the route's extraction (-37.9 before it)
+     - 0 after the ECO
+     - +4.5 ps (FF) after the ECO
+     - 0 (r31b)
+     - 49,760 after pass 0, 440 after pass 3, 0 after pass 9
+     - 109,439
+     - not read
+
 Each run that decided something has a record beside this table, named after
 the run.

@@ -120,3 +120,83 @@ chain, as r26's round had. Why the router spends no time on them from its
 fifth pass on was not found. The flow now sets ``ECO_METAL := 0``: both
 metal ECO rounds pass their input on, and the final stage reads the
 threshold-voltage ECO's database.
+
+Final stage and sign-off
+------------------------
+
+With ``ECO_METAL := 0`` the metal ECO stages passed their input on
+(each extracted and timed it again: setup +10.0 ps SS, hold +4.5 ps FF),
+``eco_metal_vt`` found no failing hold path and swapped nothing, and
+the final stage filled the rows and extracted (setup +10.0 ps SS, hold
++4.5 ps FF, 109,439 cells; core_clk slew 98.6 ps at SS with 26 pins over
+60 ps, skew 169.0 ps). GDS streaming took about 6 minutes.
+
+The whole sign-off run (``signoff run signoff/ogm.toml -D build=build/ogm
+-j 12 --out build/signoff/ogm``, sources of 08840dc, 34 min) ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   FAIL  lock         1 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 65 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  bench        16 of 16 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 109 s
+   PASS  coverage     3 of 3 items passed, 117 s
+   PASS  crossings    9 of 9 items passed, 132 s
+   PASS  lvs          7 of 7 items passed, 338 s
+   PASS  mutants      2 of 2 items passed, 560 s
+   PASS  gatesim      24 of 24 items passed, 566 s
+   PASS  power        4 of 4 items passed, 594 s
+   OPEN  electrical   7 of 13 items passed, 613 s
+   PASS  parasitics   3 of 3 items passed, 616 s
+   PASS  slack        39 of 39 items passed, 619 s
+   PASS  corners      11 of 11 items passed, 619 s
+   PASS  macros       23 of 23 items passed, 648 s
+   PASS  drc          3 of 3 items passed, 746 s
+   PASS  ir           2 of 2 items passed, 823 s
+   PASS  rtl          7 of 7 items passed, 1119 s
+   PASS  routing      6 of 6 items passed, 1314 s
+   PASS  exceptions   3 of 3 items passed, 2055 s
+   PASS  constrained  19 of 19 items passed, 2055 s
+   FAIL  clocks       13 of 16 items passed, 2056 s
+   PASS  sdc          21 of 21 items passed, 2057 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        2 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       12 of 20 items passed, 0 s
+   SIGNOFF FAIL ogm (not signed off): 24 passed; failed: lock, clocks,
+   record; open: electrical, goals; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Items that failed or stayed open:
+
+.. code-block:: text
+
+   lock        signoff/ogm.limits.toml differs from the locked file (the
+               locked outline is now 51,440 um2 at RTL freeze e101c13)
+   clocks      port_skew/func/SS/core_clk: 69.0 ps (at most 62.5),
+               u_axi_wr/axi_wdata[330]_reg/CLK at 397.9 ps, mean 466.9 ps;
+               1 of 2373 port registers over
+               slew/func/TT and slew/shift/TT: 73.4 ps (at most 60),
+               u_pending/value_index_q[7]_reg/CLK; 13 of 26245 pins over
+   electrical  slew at SS 177 pins, TT 55, FF 92 (func and shift alike),
+               worst u_combine/g_side[5].u_side_gate/u_icg/SE 547.7 ps
+               (at most 320)
+   goals       die_area_um2 51439 (at most 44566 in the project's old copy)
+   record      figures recorded from r18 (synth_cells 79121 against 96098,
+               die 44566 against 51439, wire 1.189e6 against 1.394e6 um)
+
+Figures: setup slack +6.96 ps, hold slack +4.49 ps (worst over corners
+and modes), IR drop 1.28% (8.97 mV on VDD), power 61.1 mW, clock skew
+158.2 ps, port skew 69.0 ps, wire 1,393,810 um, 109,700 timed endpoints,
+580 excepted. The drc group ran the deck on 107 of the die's 532 windows
+(the command's own draw). The project's copy of the locked limits was
+then renewed from the lock, the die-area pending row dropped, and the
+clock slew, port skew and electrical misses written as pending rows with
+their reasons.

@@ -353,14 +353,14 @@ reports, without the macros.
 
    * - r32
      - e101c13
-     - detailed route of r31b's global route to the router's end on 12 threads (2 h 40 min), threshold-voltage ECO; metal ECO round 1 routed to 2,673 violations and dropped (ECO_METAL 0)
-     - +10.0 after the threshold-voltage ECO on the route's extraction (-37.9 before it)
-     - 0 after the ECO
-     - +4.5 ps (FF) after the ECO
+     - detailed route of r31b's global route to the router's end on 12 threads (2 h 40 min), threshold-voltage ECO; metal ECO round 1 routed to 2,673 violations and dropped (ECO_METAL 0); final, GDS, whole sign-off run: SIGNOFF FAIL (lock, clocks, record; electrical and goals open)
+     - +7.0 at sign-off (+10.0 after the ECO on the route's extraction, -37.9 before it)
+     - 0
+     - +4.5 ps at sign-off
      - 0 (r31b)
-     - 49,760 after pass 0, 440 after pass 3, 0 after pass 9
+     - 49,760 after pass 0, 440 after pass 3, 0 after pass 9; sign-off drc and lvs pass
      - 109,439
-     - not read
+     - 18,897
 
 Each run that decided something has a record beside this table, named after
 the run.

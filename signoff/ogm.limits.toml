@@ -87,8 +87,8 @@ min = 1000
 figure = "bench_allocs_per_kcycle"
 min = 1000
 
-# Outline at RTL freeze: 47% starting utilization at 1.5:1
-# (die 257.904 um x 172.800 um)
+# Outline at RTL freeze (e101c13): 47% starting utilization at 1.5:1
+# (die 276.912 um x 185.760 um)
 [[goal]]
 figure = "die_area_um2"
-max = 44566
+max = 51440

@@ -200,3 +200,14 @@ and modes), IR drop 1.28% (8.97 mV on VDD), power 61.1 mW, clock skew
 then renewed from the lock, the die-area pending row dropped, and the
 clock slew, port skew and electrical misses written as pending rows with
 their reasons.
+
+The project's own checks of ``make signoff`` were then run one at a time on
+the final database (``make check CHECK_ODB=build/ogm/6_final.odb``,
+``make dft_checks``, ``make port_skew``, ``make latency``): all pass. The
+floorplan check passes, the scan flush shifts all 16 chains (26,239
+flops), the four-state reset check passes, SLVT is 2.8% of 109,439 cells,
+the field latency is 7 cycles, and the port skew script reads 57.2 ps at
+``u_axi_wr/axi_wdata[330]_reg`` against the mean over the 2,362 core_clk
+port registers (485.6 ps); sign-off counts the same register against the
+mean over all registers (466.9 ps) and reads 69.0 ps. The ECO revision was
+not built.

@@ -211,3 +211,18 @@ the field latency is 7 cycles, and the port skew script reads 57.2 ps at
 port registers (485.6 ps); sign-off counts the same register against the
 mean over all registers (466.9 ps) and reads 69.0 ps. The ECO revision was
 not built.
+
+Second sign-off run (r32b) on the renewed limits and pending rows, which
+also renewed runs/signoff.csv (``signoff run signoff/ogm.toml -D
+build=build/ogm -j 12 --record --out build/signoff/ogm_r32b``, sign-off
+configuration of 0a81f8e, same final views, 36 min):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 700 s
+   OPEN  clocks       13 of 16 items passed, 2160 s
+   SIGNOFF OPEN ogm (not signed off): 26 passed; open: clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open items are those of the first run, now on their pending rows;
+every figure equals the first run's.

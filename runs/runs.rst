@@ -353,7 +353,7 @@ reports, without the macros.
 
    * - r32
      - e101c13
-     - detailed route of r31b's global route to the router's end on 12 threads (2 h 40 min), threshold-voltage ECO; metal ECO round 1 routed to 2,673 violations and dropped (ECO_METAL 0); final, GDS, whole sign-off run: SIGNOFF FAIL (lock, clocks, record; electrical and goals open)
+     - detailed route of r31b's global route to the router's end on 12 threads (2 h 40 min), threshold-voltage ECO; metal ECO round 1 routed to 2,673 violations and dropped (ECO_METAL 0); final, GDS, whole sign-off runs: r32 SIGNOFF FAIL (lock, clocks, record; electrical and goals open), then r32b on the renewed locked limits and pending rows SIGNOFF OPEN (clocks, electrical)
      - +7.0 at sign-off (+10.0 after the ECO on the route's extraction, -37.9 before it)
      - 0
      - +4.5 ps at sign-off

@@ -52,6 +52,10 @@ Record stream
 interface. A record is transferred at a rising edge of ``core_clk`` where
 ``fld_valid`` and ``fld_ready`` are both 1. The block accepts one record
 per cycle when nothing holds it (see `Throughput and back-pressure`_).
+Where this specification counts edges, edge 0 is the ``core_clk`` edge at
+which a record is transferred, and "at edge N" is the Nth ``core_clk`` edge
+after it, counted the same way: the edge at which a signal is sampled and a
+transfer can take place.
 
 .. list-table:: Record format
    :header-rows: 1
@@ -321,8 +325,8 @@ chunk, so a chunk can be reused only after the completion of every message
 that allocated from it. Once a completion's root lies in a chunk, every
 chunk received before it is free. CHUNKS does not count the chunk that
 allocations are taking from. Only when no chunk is left (CHUNKS is 0) does
-record acceptance stop, and it resumes two cycles after the next chunk is
-transferred. The input slice still takes two records after the stop.
+record acceptance stop, and the next record can be taken 3 cycles after
+the next chunk's transfer. The input slice still takes two records after the stop.
 
 Slow path
 ---------
@@ -534,9 +538,9 @@ cycle. The stream is held (``fld_ready`` low) only for the following:
 - reset.
 
 A record accepted at edge 0 has its bytes in the block's line store by edge
-7, with no back-pressure. A line that the record's own eom closes is offered
-on AXI at edge 8 when it has no runs to build and no closed line waits ahead
-of it. The line store holds each line until it closes,
+7, with no back-pressure. The AW and W of a line that the record's own eom
+closes are taken at edge 9 when the fabric is ready, the line has no runs to
+build and no closed line waits ahead of it. The line store holds each line until it closes,
 and a closed line is offered on AXI within 4 cycles when the fabric is
 ready and no other closed line waits ahead of it. Closed lines leave one a
 cycle in close order, so after a flush that closes several lines, or after
@@ -577,8 +581,9 @@ Resets
        after ``ring_rst_n`` rises are ignored, and the word at the third
        edge can be too, because the release passes a synchronizer. The
        first packet's W0 therefore arrives at the fourth edge or later. A
-       packet that starts earlier applies nothing, and its later words
-       leave as a shorter frame, which can look like a response.
+       packet that starts earlier may be served or lost, and when its first
+       words are lost its later words leave as a shorter frame, which can
+       look like a response.
    * - both together
      - 4 ``ring_clk`` cycles with both low
      - Everything, the AXI write unit included, returns to reset. This

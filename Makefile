@@ -25,7 +25,7 @@ export PLATFORM_DIR TECH_LEF SITE CELL_LEFS SLOW_LIBS DFF_LIB PRIMARY_TAG
 export MACROS MACRO_LEFS MACRO_LIBS CLOCK_PERIOD_PS DONT_USE ABC_DRIVER ABC_LOAD_FF KOGGE_STONE
 export CORE_UTIL ASPECT DIE_MARGIN TAP_CELL TAP_DISTANCE MACRO_HALO PIN_LAYERS_H PIN_LAYERS_V
 export PLACE_DENSITY MIN_LAYER MAX_LAYER SCAN_CHAINS
-export CLOCK_SLEW_LIMIT_PS CLOCK_SPLIT_SPAN CLOCK_GATE_SPAN CLOCK_GATE_PITCH CLOCK_GATE_SPREAD_SPAN CLOCK_GATE_DIRECT_SINKS CLOCK_GATE_DIRECT_CELL CLOCK_SPLIT_DEPTH VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_CLOCK_REPEATER CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT ECO_DRT_ITERS REVISION_DRT_ITERS ECO_ROUTE ECO_VT_HOLD_SETUP_PS ECO_VT_HOLD_ROUNDS ECO_VT_CLOCK ECO_VT_PORT_SKEW PORT_SKEW_LIMIT_PS ECO_PORT_SKEW_MARGIN_PS ECO_PORT_SKEW_DEPTH ECO_PORT_SKEW_ROUNDS TYP_LIBS ECO_METAL ECO_METAL_CLOCK_MARGIN_PS ECO_METAL_CLEAR_CELLS ECO_SLEW_LIMIT_PS ECO_SLEW_REPEATER FILL_CELLS
+export CLOCK_SLEW_LIMIT_PS CLOCK_SPLIT_SPAN CLOCK_GATE_SPAN CLOCK_GATE_PITCH CLOCK_GATE_SPREAD_SPAN CLOCK_GATE_DIRECT_SINKS CLOCK_GATE_DIRECT_CELL CLOCK_SPLIT_DEPTH VT_TAGS FAST_LIBS CTS_BUFFERS CTS_ROOT_BUF CTS_WIRE_LAYER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_CLOCK_REPEATER CLOCK_MIN_LAYER LAYER_ADJUST GRT_OVERFLOW_LIMIT ECO_DRT_ITERS REVISION_DRT_ITERS ECO_ROUTE ECO_VT_HOLD_SETUP_PS ECO_VT_HOLD_ROUNDS ECO_VT_CLOCK ECO_VT_PORT_SKEW PORT_SKEW_LIMIT_PS ECO_PORT_SKEW_MARGIN_PS ECO_PORT_SKEW_DEPTH ECO_PORT_SKEW_ROUNDS TYP_LIBS ECO_METAL ECO_METAL_CLOCK_MARGIN_PS ECO_METAL_CLEAR_CELLS ECO_SLEW_LIMIT_PS ECO_SLEW_REPEATER ECO_PORT_DELAY_CELL FILL_CELLS
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: flow synth floorplan scan gp place cts grt route eco eco_route eco_clean eco_metal eco_metal_route eco_metal2 eco_metal2_route eco_metal_vt final gds views check early ci latency signoff model clean FORCE
@@ -100,22 +100,22 @@ $(STAMP_DIR)/eco.sig: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco.tcl $(SDC_FILES),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_ROUTE) $(ECO_VT_CLOCK) $(ECO_VT_PORT_SKEW) $(PORT_SKEW_LIMIT_PS) $(ECO_PORT_SKEW_MARGIN_PS) $(ECO_PORT_SKEW_DEPTH) $(ECO_PORT_SKEW_ROUNDS))
 
 $(STAMP_DIR)/eco_route.sig: $(BUILD_DIR)/5_3_eco_placed.odb FORCE
-	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_ROUTE) $(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_route.tcl flow/scripts/eco_vt_hold.tcl flow/scripts/route_retry.tcl flow/scripts/route_attempts.sh $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_ROUTE) $(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
 
 $(STAMP_DIR)/eco_clean.sig: $(BUILD_DIR)/5_4_eco_route.odb FORCE
-	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_clean.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_ROUTE))
+	$(call signature,$< $(POST_PLACE_SCRIPTS) flow/scripts/eco_clean.tcl flow/scripts/route_retry.tcl flow/scripts/route_attempts.sh $(SDC_FILES),$(ECO_ROUTE))
 
 $(STAMP_DIR)/eco_metal.sig: $(BUILD_DIR)/5_5_eco_clean.odb FORCE
-	$(call signature,$< $(BUILD_DIR)/5_2_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+	$(call signature,$< $(BUILD_DIR)/5_2_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal.tcl flow/scripts/port_registers.tcl $(SDC_FILES),$(ECO_METAL) $(ECO_PORT_DELAY_CELL) $(PORT_SKEW_LIMIT_PS) $(ECO_PORT_SKEW_MARGIN_PS) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
 
 $(STAMP_DIR)/eco_metal_route.sig: $(BUILD_DIR)/5_6_eco_metal.odb FORCE
-	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl flow/scripts/route_attempts.sh $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
 
 $(STAMP_DIR)/eco_metal2.sig: $(BUILD_DIR)/5_7_eco_metal_route.odb FORCE
-	$(call signature,$< $(BUILD_DIR)/5_7_eco_metal_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal.tcl $(SDC_FILES),$(ECO_METAL) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
+	$(call signature,$< $(BUILD_DIR)/5_7_eco_metal_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal.tcl flow/scripts/port_registers.tcl $(SDC_FILES),$(ECO_METAL) $(ECO_PORT_DELAY_CELL) $(PORT_SKEW_LIMIT_PS) $(ECO_PORT_SKEW_MARGIN_PS) $(TYP_LIBS) $(CLOCK_SLEW_LIMIT_PS) $(ECO_METAL_CLOCK_MARGIN_PS) $(ECO_CLOCK_REPEATER) $(ECO_SLEW_LIMIT_PS) $(ECO_SLEW_REPEATER) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS))
 
 $(STAMP_DIR)/eco_metal2_route.sig: $(BUILD_DIR)/5_8_eco_metal2.odb FORCE
-	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
+	$(call signature,$< $(ROUTED_SCRIPTS) flow/scripts/eco_metal_route.tcl flow/scripts/route_retry.tcl flow/scripts/route_attempts.sh $(SDC_FILES),$(ECO_DRT_ITERS) $(ECO_METAL_CLEAR_CELLS))
 
 $(STAMP_DIR)/eco_metal_vt.sig: $(BUILD_DIR)/5_9_eco_metal2_route.odb FORCE
 	$(call signature,$< $(BUILD_DIR)/5_9_eco_metal2_route.spef $(ROUTED_SCRIPTS) flow/scripts/eco_metal_vt.tcl flow/scripts/eco_vt_hold.tcl $(SDC_FILES),$(ECO_VT_HOLD_SETUP_PS) $(ECO_VT_HOLD_ROUNDS))
@@ -229,11 +229,11 @@ do-eco:
 
 do-eco-route:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_route.log
+	flow/scripts/route_attempts.sh $(LOG_DIR)/5_4_eco_route.log $(OPENROAD) flow/scripts/eco_route.tcl
 
 do-eco-clean:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	$(OPENROAD) flow/scripts/eco_clean.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco_clean.log
+	flow/scripts/route_attempts.sh $(LOG_DIR)/5_5_eco_clean.log $(OPENROAD) flow/scripts/eco_clean.tcl
 
 # The metal ECO runs in two rounds, each a repair and a route.
 do-eco-metal:
@@ -242,7 +242,7 @@ do-eco-metal:
 
 do-eco-metal-route:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	ECO_METAL_ROUND=1 $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(LOG_DIR)/5_7_eco_metal_route.log
+	ECO_METAL_ROUND=1 flow/scripts/route_attempts.sh $(LOG_DIR)/5_7_eco_metal_route.log $(OPENROAD) flow/scripts/eco_metal_route.tcl
 
 do-eco-metal2:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -250,7 +250,7 @@ do-eco-metal2:
 
 do-eco-metal2-route:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	ECO_METAL_ROUND=2 $(OPENROAD) flow/scripts/eco_metal_route.tcl 2>&1 | tee $(LOG_DIR)/5_9_eco_metal2_route.log
+	ECO_METAL_ROUND=2 flow/scripts/route_attempts.sh $(LOG_DIR)/5_9_eco_metal2_route.log $(OPENROAD) flow/scripts/eco_metal_route.tcl
 
 do-eco-metal-vt:
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)

@@ -155,14 +155,17 @@ PORT_SKEW_LIMIT_PS := 62.5
 ECO_PORT_SKEW_MARGIN_PS := 20
 ECO_PORT_SKEW_DEPTH := 3
 ECO_PORT_SKEW_ROUNDS := 4
-# Metal ECO stage: 1 adds clock repeaters and slew buffers on the routed
-# database and routes their nets (see the plan, Metal ECO); 0 passes the ECO
-# clean stage's database on unchanged. Set to 0: on r32's route the first
-# round's route (321 nets) left 2,673 violations spread over the die, on
-# which the router spent no time from its fifth pass on, as r26's had (see
-# the run records), so the flow ends at the threshold-voltage ECO and the
-# clock slew and electrical misses that it cannot mend stay open.
-ECO_METAL := 0
+# Metal ECO stage: 1 adds clock repeaters, slew buffers and clock delay
+# cells for early port registers on the routed database and routes their
+# nets (see the plan, Metal ECO); 0 passes the ECO clean stage's database on
+# unchanged. r32's round 1 had seemed not to converge (2,673 violations on
+# which passes 4 to 64 spent no time); those were the count of an attempt
+# stopped in the same session, which the flow now starts again in a new
+# process (flow/scripts/route_retry.tcl, run r33).
+ECO_METAL := 1
+# Metal ECO stage: the cell put between an early port register's clock net
+# and its clock pin.
+ECO_PORT_DELAY_CELL := BUFx2_ASAP7_75t_R
 # Metal ECO stage: a clock net whose slowest load sees more than the clock
 # slew limit less this margin at the typical corner gets repeaters (ps).
 ECO_METAL_CLOCK_MARGIN_PS := 10
@@ -171,9 +174,11 @@ ECO_METAL_CLOCK_MARGIN_PS := 10
 ECO_SLEW_LIMIT_PS := 320
 ECO_SLEW_REPEATER := BUFx12f_ASAP7_75t_L
 # Cells whose nets the metal ECO route clears before it starts: on r14's
-# route the router stopped on a pin of each without an access point
-# (DRT-1231), in r15 and in r25 (see the plan, Metal ECO).
-ECO_METAL_CLEAR_CELLS := u_alloc/ready_base[12]_reg u_stack/entry_addr[661]_reg
+# route the router stopped on a pin of each of the first two without an
+# access point (DRT-1231), in r15 and in r25, and on r32's on the SE pins of
+# the last two (see the plan, Metal ECO). Each such stop costs a new
+# process and the passes before it.
+ECO_METAL_CLEAR_CELLS := u_alloc/ready_base[12]_reg u_stack/entry_addr[661]_reg u_combine/g_side[55].stored[18]_reg u_combine/g_side[16].stored[5]_reg
 # Last detailed-routing pass of the ECO route stage. The router counts its
 # passes from 0, so 64 runs it to its end. A lower limit writes the database
 # with the violations left, and the clean stage then routes their nets

@@ -18,12 +18,12 @@ revision: $(REVISION_DIR)/6_final.gds
 
 $(REVISION_DIR)/stamps/revision.sig: $(REVISION_BASE)/6_final.odb FORCE
 	@mkdir -p $(@D) $(REVISION_LOGS) $(REVISION_REPORTS)
-	$(call signature,$(REVISION_BASE)/6_final.odb $(REVISION_BASE)/6_final.spef $(ROUTED_SCRIPTS) flow/scripts/revision.tcl flow/scripts/route_retry.tcl $(SDC_FILES),\
+	$(call signature,$(REVISION_BASE)/6_final.odb $(REVISION_BASE)/6_final.spef $(ROUTED_SCRIPTS) flow/scripts/revision.tcl flow/scripts/route_retry.tcl flow/scripts/route_attempts.sh $(SDC_FILES),\
 	  $(FILL_CELLS) $(LAYER_ADJUST) $(ECO_HOLD_MARGIN_PS) $(REVISION_DRT_ITERS))
 
 $(REVISION_DIR)/6_final.odb: $(REVISION_DIR)/stamps/revision.sig
 	BUILD_DIR=$(REVISION_DIR) REPORT_DIR=$(REVISION_REPORTS) BASE_DIR=$(REVISION_BASE) \
-	  $(OPENROAD) flow/scripts/revision.tcl 2>&1 | tee $(REVISION_LOGS)/6_revision.log
+	  flow/scripts/route_attempts.sh $(REVISION_LOGS)/6_revision.log $(OPENROAD) flow/scripts/revision.tcl
 
 $(REVISION_DIR)/6_final.gds: $(REVISION_DIR)/6_final.odb
 	BUILD_DIR=$(REVISION_DIR) flow/scripts/stream.sh 2>&1 | tee $(REVISION_LOGS)/6_gds.log

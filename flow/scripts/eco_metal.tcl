@@ -110,6 +110,19 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Port registers clocked early
+# Sign-off holds each port register's clock arrival within
+# PORT_SKEW_LIMIT_PS of the port registers' mean, early or late. The ECO
+# stage's swaps make late ones earlier and nothing makes an early one later
+# (r32: u_axi_wr/axi_wdata[330]_reg 69.0 ps early at SS). Each port register
+# clocked more than PORT_SKEW_LIMIT_PS less ECO_PORT_SKEW_MARGIN_PS before
+# the mean is found here, on the extracted clock, before any cell is added;
+# it gets its delay cell below.
+source flow/scripts/port_registers.tcl
+set early_limit [expr {$::env(PORT_SKEW_LIMIT_PS) - $::env(ECO_PORT_SKEW_MARGIN_PS)}]
+set early_ports [early_port_registers [port_register_clock_pins] $early_limit]
+step "[llength $early_ports] port registers clocked more than [format %.1f $early_limit] ps before their mean"
+
 # Clock nets over the limit at the typical corner
 # A clock net whose slowest load sees more than the clock slew limit less
 # ECO_METAL_CLOCK_MARGIN_PS at the typical corner is halved along its longer
@@ -195,6 +208,30 @@ proc halve_net {net cell prefix} {
   }
   return $added
 }
+
+# Early port registers take a clock delay cell
+# An ECO_PORT_DELAY_CELL goes between the register's clock net and its
+# clock pin, at the register. BUFx2_ASAP7_75t_R adds about 30 to 45 ps at
+# SS (its Liberty table at 20 to 40 ps input slew and 1 to 3 fF), so a
+# register that is 42.5 to 70 ps early ends within the limit on either
+# side. The new net drives one clock pin over a short wire.
+set channel [open $report_dir/${stage_name}_port_delays.txt w]
+puts $channel "# port register clock pin, ps before the port registers' mean at the slow corner, delay cell (metal ECO stage)"
+set delay_count 0
+foreach entry $early_ports {
+  lassign $entry pin early
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  incr delay_count
+  insert_buffer -net [$net getName] -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -buffer_cell $::env(ECO_PORT_DELAY_CELL) -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco${round}_portdly_$delay_count -net_name eco${round}_portdly_net_$delay_count
+  [$iterm getNet] setSigType CLOCK
+  puts $channel [format "%s %.1f %s" [get_full_name $pin] $early $::env(ECO_PORT_DELAY_CELL)]
+}
+close $channel
+step "$delay_count port registers take a clock delay cell ($::env(ECO_PORT_DELAY_CELL))"
 
 set ::repeater_count 0
 set repeaters 0

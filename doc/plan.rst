@@ -568,7 +568,9 @@ passes of an incremental route the router does not rip up nets that came
 routed, which fits a stop in the third pass on an untouched net. Each
 incremental route of the flow (the ECO route and clean stages and the ECO
 revision's routes) therefore clears the nets of a cell whose pin stops the
-router, and routes again from the first pass, up to three times.
+router and routes again from the first pass, in a new process, up to four
+attempts in all: a second route in the same session keeps the stopped
+attempt's violations and never clears them (see Metal ECO).
 
 A full route of the repaired placement (``ECO_ROUTE := all``) avoids the
 case but took longer than a working session: in run r11 it converged
@@ -676,10 +678,19 @@ the ECO clean stage add those cells on the routed database:
   whose slowest load is over the limit less ``ECO_METAL_CLOCK_MARGIN_PS`` at
   TT is halved along its longer side, with a repeater
   (``ECO_CLOCK_REPEATER``) halfway between the driver and each half's
-  centre. An SRAM's clock pin stays on the driver, ahead of the repeaters:
+  centre. Only register clock pins count as loads, since sign-off judges
+  the clock slew there: r33's first round judged every load, halved 40
+  nets, among them trunk and gate nets ahead of hundreds of registers, and
+  after its route the latency had risen from 597.5 to 643.3 ps and hold
+  fallen to -54.7 ps at FF; judged at the registers, 12 nets were halved and
+  the latency stayed at 596.6 ps. An SRAM's clock pin stays on the driver, ahead of the repeaters:
   in r25 a repeater in front of a bank's clock made its write data miss
   hold by 27.9 ps at FF. repair_design then runs with the case on ``scan_en`` and
-  ``test_mode`` lifted. It judges a net by its Steiner estimate, which on a
+  ``test_mode`` lifted, on the test-enable trees alone (the nets reached
+  from those ports through buffers and inverters): every other signal net
+  is marked do-not-touch while it runs, since in r33 it put wire buffers
+  on a routed functional fanout that sign-off had not flagged and cost
+  32.4 ps of setup. It judges a net by its Steiner estimate, which on a
   routed net can be far shorter than the wire (r25: an 85-load test enable
   net at 413 ps on its extraction, which two runs of repair_design left
   alone), so each signal net that still has a load over
@@ -701,8 +712,9 @@ the ECO clean stage add those cells on the routed database:
   changed cell; with the rule off, the route ended with no violation).
   Their wires stay as routed. It
   also clears the nets of the cells named in ``ECO_METAL_CLEAR_CELLS``,
-  whose pins stopped the router on r14's route in r15 and r25 (DRT-1231,
-  above), so that no restart costs the passes before it. The stage then
+  whose pins stopped the router on r14's route in r15 and r25 and on r32's
+  in its round 1 (DRT-1231, above), so that no restart costs the passes
+  before it. The stage then
   extracts and times the result.
 
 The two stages run twice (``ECO_METAL_ROUND`` 1 and 2; ``eco_metal2``,
@@ -724,25 +736,43 @@ round 1: 206 nets, no violation left) and its memory rises to about 40 GB.
 A reload of r14's finished route with nothing changed showed no violation
 over the first 20% of that pass (trial on 4 threads, stopped there).
 
-A larger round does not route clean this way. r26's first round on a tree
-without gate copies changed 780 cells (180 clock repeaters on 90 nets, 479
-hold buffers) and routed 1,444 nets: the router left 4,779 violations,
-2,536 of them shorts in the side-band region and half of those between
-nets that the round did not touch, and spent no time on them from its
-fifth pass on. The route stage now stops the flow when violations are
-left. Clearing the kept wires that cross the new cells in the crowded
-region, or a round with fewer hold buffers, has not been tried.
+r26's first round on a tree without gate copies (780 cells, 1,444 nets)
+and r32's round 1 on the mended RTL (184 cells, 321 nets) each ended with
+thousands of violations (4,779 and 2,673) on which the router spent no
+time from its fifth pass on. In r32 the count was that of an attempt
+stopped on a pin without an access point in the same session: the second
+attempt's first pass stood at 2,673 when it stopped, the third attempt's
+first pass started from 2,673, and its last passes ended there. A route
+of the database that the third attempt wrote, in a new session (trial in
+run r33), made a full pass over the die and found no violation. So a
+route that stops on such a pin now ends its process, and
+``flow/scripts/route_attempts.sh`` starts the stage again in a new one,
+which clears the nets of the cells whose pins stopped earlier attempts
+before it routes (up to four attempts; see the route stages above). The
+cells whose pins stopped r32's round are named in
+``ECO_METAL_CLEAR_CELLS`` too.
 
-A small round fails the same way on the mended RTL. r32's round 1 (79
-clock repeaters, 12 slew repeaters, 184 cells new, resized or moved, 321
-nets to route) stopped twice on a pin without an access point (side-band
-registers' SE pins) and, on its third start, left 6,230, 2,802, 2,740 and
-2,673 violations after passes 0 to 3, spread over the die (824 of them
-name a net of the round), and then spent no time on them up to its last
-pass. The flow therefore sets ``ECO_METAL := 0`` and ends at the
-threshold-voltage ECO; the clock slew and electrical misses that only new
-cells can mend stay open. Why the router leaves those violations alone
-was not found.
+Run r33 repeated the rounds on r32's threshold-voltage ECO that way. Its
+round 1 (79 clock repeaters, 12 slew repeaters, 134 port delay cells, 318
+cells new, resized or moved, 474 nets to route) routed to no violation in
+six passes (3,540, 127, 83, 8, 8, 0) and 18 minutes, with no stop.
+
+Port delay cells
+^^^^^^^^^^^^^^^^
+
+Sign-off holds each port register's clock arrival within 62.5 ps of the
+port registers' mean, early as well as late. The ECO stage's swaps make late
+port registers earlier, and r32 ended with one register 69.0 ps early at
+SS (``u_axi_wr/axi_wdata[330]_reg``). Each metal ECO round therefore finds,
+on its input's extraction and before it adds a cell, the port registers
+clocked more than ``PORT_SKEW_LIMIT_PS`` less ``ECO_PORT_SKEW_MARGIN_PS``
+(42.5 ps) before their clock's mean at the slow corner, and puts an
+``ECO_PORT_DELAY_CELL`` (BUFx2_ASAP7_75t_R) between each one's clock net
+and its clock pin, at the register. The port registers are found as the
+ECO stage and the port skew script find them
+(``flow/scripts/port_registers.tcl``). In r33, round 1 found 134 such
+registers (earliest 57.3 ps before a mean of 485.7 ps), and round 2,
+after round 1's clock repeaters, 62 (earliest 44.5 ps before 488.1 ps).
 
 Each ``scan_out`` leaves through an AND gate with ``scan_en``, added in the
 stitch, so that it stays at 0 in functional operation as the interface

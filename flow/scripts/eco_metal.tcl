@@ -130,13 +130,24 @@ step "[llength $early_ports] port registers clocked more than [format %.1f $earl
 # half's centre, so that each wire is about half as long and its RC a
 # quarter. Candidates are read first at the slow corner, where slews are
 # larger, so that report_slews runs on few pins.
+# Only register clock pins count: sign-off judges the clock slew at the
+# registers' clock pins (26,245 pins in r32), not at the inputs of the
+# tree's own buffers and gates. r33's round 1 judged every load and halved
+# 40 nets, among them trunk and gate nets that lead to hundreds of
+# registers (a chain of three repeaters before u_combine/g_line[9]'s
+# registers); routed, the latency rose from 597.5 to 643.3 ps at SS and
+# hold fell from +4.0 ps (estimated) to -54.7 ps at FF.
+proc is_register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
 set target [expr {$::env(CLOCK_SLEW_LIMIT_PS) - $::env(ECO_METAL_CLOCK_MARGIN_PS)}]
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal] || ![is_register_clock_pin $iterm]} continue
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {![llength $pin] || [get_property $pin slew_max] <= $target} continue
     set worst [expr {max($worst, [typ_slew $pin])}]
@@ -253,8 +264,48 @@ step "[llength $long_nets] clock nets over [format %.0f $target] ps at the typic
 # over 320 ps at SS, worst 2.227 ns). The case on scan_en and test_mode is
 # lifted while repair_design buffers their nets, then restored as the
 # functional SDC sets it.
+# repair_design judges the other nets by their Steiner estimates too, and
+# in r33 it put BUFx3 wire buffers on the routed fanout of
+# u_combine/item_reg[2]_reg, where sign-off had found no slew, capacitance
+# or fanout miss (setup -32.4 ps at SS after round 1's route, -20.3 ps
+# after round 2's). Every signal net outside the test-enable trees (the
+# nets reached from scan_en and test_mode through buffers and inverters) is
+# therefore marked do-not-touch while repair_design runs, and freed after.
+set test_nets [dict create]
+set queue {}
+foreach port {scan_en test_mode} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on port $port"
+  }
+  lappend queue [$bterm getNet]
+}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $test_nets [$net getName]]} continue
+  dict set test_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $test_nets [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+step "[dict size $test_nets] test-enable nets open to repair_design, [llength $held_nets] other signal nets held"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # Nets still over the slew limit are halved
 # repair_design judges a net by its Steiner estimate, which on a routed net
@@ -278,8 +329,15 @@ foreach line [split $text \n] {
   if {[get_property $pin direction] ne "input"} continue
   set net [get_nets -quiet -of_objects $pin]
   if {![llength $net]} continue
-  set db_net [$block findNet [get_full_name $net]]
-  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} continue
+  # The net is taken from OpenSTA's own object: a search by name missed the
+  # nets of u_passthru_out's registers (r33c: 26 pins left over 320 ps at
+  # SS, up to 386.2 ps on u_passthru_out/q[381]_reg/D, halved in neither
+  # round).
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL"} {
+    error "report_check_types names $pin_name, whose net [get_full_name $net] the database does not hold"
+  }
+  if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} continue
   dict set slow_nets [$db_net getName] $db_net
 }
 set slew_repeaters 0

@@ -67,15 +67,17 @@ proc early_port_registers {port_clock_pins limit} {
     }
     set mean [expr {$sum / [llength $entries]}]
     set worst 0.0
+    set latest 0.0
     foreach entry $entries {
       lassign $entry pin arrival
       set worst [expr {max($worst, $mean - $arrival)}]
+      set latest [expr {max($latest, $arrival - $mean)}]
       if {$mean - $arrival > $limit} {
         lappend early [list $pin [expr {$mean - $arrival}]]
       }
     }
-    step [format "%s: %d port registers, mean clock arrival %.1f ps at the slow corner, earliest %.1f ps before it" \
-      $clock [llength $entries] $mean $worst]
+    step [format "%s: %d port registers, mean clock arrival %.1f ps at the slow corner, earliest %.1f ps before it, latest %.1f ps after it" \
+      $clock [llength $entries] $mean $worst $latest]
   }
   return $early
 }

@@ -111,3 +111,31 @@ the output of a hold buffer in front of a staging bank. It was over by the
 same amount before the rounds; the stage halves the nets of input pins over
 the limit and has no step for a driver's own output, so it stays on the
 pending list.
+
+Final stage and sign-off
+------------------------
+
+``eco_metal_vt`` read round 2's extraction (setup +10.1 ps SS, hold
++3.3 ps FF) and swapped nothing; the final stage filled the rows (109,724
+cells) and the GDS was streamed. The whole sign-off run, ``signoff run
+signoff/ogm.toml -D build=build/ogm -j 12 --record --out
+build/signoff/ogm_r33d`` on the sources of 1dcf5de, took 34 min and
+ended ``SIGNOFF OPEN``: 27 groups pass and electrical is open on its
+pending row.
+
+.. code-block:: text
+
+   setup slack             +10.1 ps          hold slack      +3.3 ps
+   clock slew (TT)         49.4 ps, 0 of 26,245 register clock pins over 60 ps
+   port skew core_clk      54.4 ps SS, 48.8 ps TT, 52.0 ps FF (limit 62.5 ps)
+   electrical slew         1 pin over 320 ps at SS (func and shift):
+                           u_combine/u_stage_bank_hi/hold22961/Y 323.9 ps
+   drc                     deck on 107 of 532 windows, as the command draws them
+   ir drop                 1.28% VDD, 1.28% VSS
+   power                   61.2 mW
+   cells, cell area        109,724, 18,937 um2
+
+The project's checks of ``make signoff``, run one by one on the final
+database, pass: floorplan check, port skew script (42.7 ps against the
+port registers' mean of 488.2 ps), scan flush (16 chains, 26,239 flops,
+167 s), four-state reset, SLVT share 2.8%, latency probe (7 cycles).

@@ -362,5 +362,16 @@ reports, without the macros.
      - 109,439
      - 18,897
 
+   * - r33d
+     - e101c13
+     - two metal ECO rounds on r32's threshold-voltage ECO (clock repeaters judged at register clock pins, slew repeaters, clock delay cells for early port registers; earlier tries r33, r33b, r33c stopped on their reports), threshold-voltage hold stage, final, GDS, whole sign-off run r33d
+     - +10.1 at sign-off (+10.1 on round 2's extraction)
+     - 0
+     - +3.3 ps at sign-off
+     - 0 (r31b)
+     - metal ECO routes 2,052 and 468 after pass 0, 0 at the end of both; sign-off drc, lvs and routing pass; SIGNOFF OPEN (electrical: 1 pin at 323.9 ps)
+     - 109,724
+     - 18,937
+
 Each run that decided something has a record beside this table, named after
 the run.
